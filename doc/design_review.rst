@@ -1,0 +1,79 @@
+Design review
+=============
+
+Each fault below was found by working a concrete case through the plan before design work, and is fixed in Plan unless its row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Both tuples of a beat go to one partition. The second is read two cycles after the first and written back 7 cycles after the partition port, and a third takes 8, against the limit of 6.
+     - serious
+     - The feed sends a partition at most one tuple every two cycles, timed to its read slot, and the input register heads the landing queue. An unstalled tuple takes 5 cycles (Plan, Insert latency).
+     - RTL assertion on insert latency in the partition, ``scripts/insert_latency.py`` over ``+test=workload``
+   * - 2
+     - Keys never repeat, so every heat is 0. Partition 3 reaches the watermark, partition 0 wins the tie and is swept empty, partition 3 triggers again, and partition 0 is chosen for ever.
+     - serious
+     - The watermark victim is the coldest partition at or above the watermark, the interval victim the coldest with a nonzero fill. A partition with zero fill is never swept, and triggers re-arm only after the cleared fill reaches the top.
+     - ``+test=watermark``
+   * - 3
+     - Enable, watermark and interval are written, then ``core_rst_n`` pulses alone. A core copy returns to its defaults while reads still show the written values, so the host never rewrites them.
+     - serious
+     - Configuration and counters exist once, in ``core_clk``. Writes cross in, and reads return through the holding register.
+     - ``+test=resets`` variants with a reset of each domain alone, ``+test=regs``
+   * - 4
+     - The core loads the read holding register and raises the acknowledge, and ``core_rst_n`` falls just before the ``cfg_clk`` capture. The reset clears the register, and the read returns zeros or a mix.
+     - serious
+     - The holding register has no reset and is sampled only after the synchronized acknowledge.
+     - ``+test=resets`` with a core reset in each cycle of a register read
+   * - 5
+     - Ways 0 to 2 are valid. New key A reads at r and allocates way 3, written at r+3. New key B of the same set reads at r+2, still sees way 3 free and overwrites A, or a hit by B writes back a valid word without A.
+     - serious
+     - The forwarding entry carries the whole valid/age word of the set, which replaces the word read for the free-way choice, the set-full test and the word written back.
+     - ``+test=hazards``, ``+test=cases``, ``make model`` (insert pipeline)
+   * - 6
+     - Tables full, keys new, ``out_ready`` low for 20 cycles. The 4-entry partial queue fills while reads go on, and a tuple at accumulate must drop its partial or stall and move its write-back cycle.
+     - serious
+     - A read starts only when the partial queue has a free entry for every tuple in flight and for the new one.
+     - ``+test=stalls``, checked by conservation of counts and sums
+   * - 7
+     - With the partitions in two rows, the spine between them is a 26 um top channel. At a cut in its east half about 835 wires must cross, against 770 tracks of M2, M4 and M6 in 12 um.
+     - serious
+     - The partitions stand in one row along the north edge with their pins facing a placement strip along the south edge. Every channel is at most 12 um wide.
+     - ``scripts/check_floorplan.py`` in CI, channel widths included
+   * - 8
+     - With 8-entry FIFOs a queueing estimate gives 1.77 tuples per cycle, not the 1.88 planned. Four credits over an 8-cycle loop give exactly 0.5 per partition, and one more register stage drops the engine to 1.51.
+     - minor
+     - The estimate is stated as 1.77. The landing queue and the feed credits are raised to 6.
+     - ``FIGURE`` lines of ``+test=workload`` and ``+test=sweep``
+   * - 9
+     - The output budget of 943 - 490 - 30 = 423 ps must also hold the clock insertion to the output registers, which the plan left out.
+     - minor
+     - The output registers sit at the south edge on an early branch of the tree, with at most about 330 ps of insertion at SS.
+     - Sign-off timing of the output delay at SS, and the clock insertion figure
+   * - 10
+     - The FIFOs (3,328 flops and their steering), four registered sweep buses (2,068 flops), the spill valid mask and the partial registers come to about 14,800 top cells before control and repair, above the estimate of 14,000.
+     - minor
+     - The sweep bus is registered once, after the OR gather. The top is counted again at its first synthesis, within the ceiling of 28,000.
+     - Cell count of the first top synthesis (runs table)
+   * - A
+     - A flush tests the fills while accepted tuples are still in ingress, FIFOs, links or landing queues. They land after their partition was swept and stay in the table, and nothing tells the host when the flush has ended.
+     - serious
+     - On a flush ``in_ready`` is held low until ingress, FIFOs, links, landing queues and pipelines are empty. Only then are the fills tested and the partitions swept. ``STATUS.flush_busy`` clears when the last flushed entry has been transferred.
+     - ``+test=cases`` (every case ends with a flush and checks the key totals), ``+test=sweep``, ``make model`` (sweep and credit messages)
+   * - B
+     - The reset synchronizer's output is asserted asynchronously and drives synchronous reset logic. Skew lets it reset the request flop of a register write while the address and data flops are not yet reset, and the write is corrupted.
+     - serious
+     - Each synchronizer output passes two plain flops in its domain before it is distributed. The address and data holding flops have no reset. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
+     - ``+test=resets`` variants at the minimum lengths in each cycle of a register transfer
+   * - C
+     - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.
+     - serious
+     - The feed counts outstanding credits. When more are outstanding than the unstalled loop holds, it stops sending until all six have returned, then resumes paced sending. Latency is measured after stalls too.
+     - ``+test=stalls`` with the RTL assertion on insert latency, ``scripts/insert_latency.py``, ``make model`` (credit messages)

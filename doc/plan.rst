@@ -1,0 +1,430 @@
+Plan
+====
+
+Loviisa-HAGG is the hash aggregation engine of the query offload chip. It adds a stream of (key, value) tuples into per-key sums and counts held in SRAM tables, and returns an entry as a partial whenever it has to leave its table. The engine is built in ASAP7 for 1.06 GHz as one top level, ``hagg``, holding four copies (``u_bucket0`` to ``u_bucket3``) of one hardened bucket partition, ``hagg_bucket``. It uses 44 SRAM macros. Both levels are signed off on their own and then timed flat. What the ports and registers show, the hash and the aggregation rules are specified in Interface and are not repeated here.
+
+Units and data flow
+-------------------
+
+A beat of one or two tuples enters at the west end of the top. Each key is hashed to a partition and a set, and the dispatch crossbar writes the tuple into that partition's FIFO. A paced feed sends each FIFO's tuples to its partition, where the bucket table adds the value into the entry of its key. Partials from the four partitions, and entries swept out of a partition into the spill buffer, are merged into the two-lane output at the east end.
+
+.. list-table:: Top-level units, in data-flow order
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Ingress
+     - Port registers and a skid buffer for the two-lane input. No logic stands between the pins and the first register.
+   * - Hash
+     - One per lane, the XOR fold of Interface, Hash, in two register stages.
+   * - Dispatch
+     - A 2-to-4 crossbar into four FIFOs of 8 entries of 104 bits (key, value, set), with two writes and one read per cycle. A beat is taken only if both of its tuples fit.
+   * - Feed
+     - One credit-based link per partition, registered at both ends, with a repeater stage where the distance needs one. It sends at most one tuple every two cycles, timed to the partition's read slots.
+   * - Partial merge
+     - Collects the four partial streams and the spill buffer into the two-lane output.
+   * - Sweep engine and victim selector
+     - Picks the partition to drain, runs the sweep and the bypass, and writes the spill buffer through one register stage after the OR gather of the sweep buses.
+   * - Spill buffer
+     - Eight ``fakeregfile_128x64``, one 512-bit set per word, 128 words, with a 4-bit valid mask per word in flops.
+   * - Register port
+     - The request/acknowledge port on ``cfg_clk``, reaching the configuration and counters in ``core_clk`` through one handshake crossing.
+   * - Reset stage
+     - One ``hagg_reset_sync`` per clock, and the registers that distribute the core reset.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Landing queue
+     - 6 entries headed by the input register. It returns one credit (``lk_credit``) for each tuple taken, and holds more than one tuple only while issue is stalled.
+   * - Issue
+     - Starts a table read in even cycles only, and only when the partial queue has room for every tuple in flight.
+   * - Bucket table
+     - Per way a key macro and an accumulator macro (``fakeram_256x64``), and one ``fakeram7_256x32`` holding the valid bit and 7-bit hit-age of every way.
+   * - Compare
+     - Four 64-bit key compares, the forwarding compare and the hit-way encode, in the cycle after the read.
+   * - Accumulate
+     - Adds the value to the 44-bit sum and 1 to the 20-bit count of the hit way, or allocates the lowest free way, and tests for overflow.
+   * - Write-back
+     - Writes the key, accumulator and valid/age words in the following odd cycle.
+   * - Partial queue
+     - 4 entries of 128 bits toward the merge, with one credit per entry (``pq_credit``).
+   * - Sweep reader
+     - Reads one set per cycle during a sweep, then clears the valid words.
+   * - Counters
+     - Fill (valid ways, 0 to 1,024) and heat (sum of the hit-ages of valid ways).
+
+The accumulator word is ``{count[19:0], sum[43:0]}``, so a partial entry is the accumulator word followed by the key.
+
+Partition pipeline
+------------------
+
+The bucket table is single-ported, so a read and a write cannot share a cycle. Issue therefore uses a fixed schedule: reads start in even cycles and write-backs take the odd cycles. The parity is set by the synchronous core reset, which reaches the top's feed and every partition on the same edge, so the feed knows each partition's read slots.
+
+.. list-table:: Insert pipeline
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Stage
+     - Action
+   * - 0
+     - Port
+     - The tuple is captured by the partition's input register, the head of the landing queue.
+   * - 1
+     - Read
+     - The set address from the landing queue head drives the nine macros (even cycle).
+   * - 2
+     - Compare
+     - Read data, forwarding merge, key compares and hit-way encode, registered.
+   * - 3
+     - Accumulate
+     - Way select, 44-bit add, count increment, overflow test, write data registered.
+   * - 4
+     - Write
+     - Write-back to the hit or allocated way (odd cycle).
+
+The macro read, the key compare and the hit-way encode form one cycle and must stay in one cycle.
+
+Forwarding
+~~~~~~~~~~
+
+A tuple read in cycle r is written back in r+3. The next tuple of the partition is read in r+2 at the earliest, before that write, so it takes the earlier tuple's result from the write-stage register. A tuple read in r+4 or later finds the write in the macros. One forwarding entry therefore covers the whole window. It holds the set, the written way, its key and accumulator, and the whole valid/age word of the set. The key compare against the entry is made on the registered entry in parallel with the macro compare and merged into the hit vector, so the path from the macros carries only the XOR-reduce. When the sets match, the forwarded valid/age word replaces the one read, for the free-way choice, for the set-full test and for the word written back. Without it, a second new key in the set would see the last free way still free and overwrite the first.
+
+Partial queue reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tuple can make one partial (set full, overflow or bypass), and the write-back cycle cannot move. Issue starts a read only when the free entries of the partial queue outnumber the tuples already in flight between read and write-back. This stalls issue only when the output falls behind.
+
+Insert latency
+~~~~~~~~~~~~~~
+
+The insert latency is counted in ``core_clk`` cycles from the edge that captures a tuple in the partition's input register to the edge that writes its accumulator word. It is measured on every tuple that writes the table (hit, overflow restart or allocation). A set-full tuple and a bypassed tuple write nothing and are not counted.
+
+An unstalled tuple takes 5 cycles, against the specification's limit of 6. The feed sends a tuple so that it reaches the input register one cycle before a read slot, and sends at most one every two cycles, so an unstalled tuple never waits in the landing queue.
+
+Issue stalls for the partial queue reservation and at the start of a sweep. Each read slot lost to a stall adds 2 cycles to every tuple then in the landing queue or on its way to it. The limit of 6 cycles applies to every counted tuple except those that were in the landing queue or on the link during a stalled cycle, or that arrived before the landing queue had emptied after one. The RTL assertion and the insert latency script use this rule.
+
+Feed credits
+~~~~~~~~~~~~
+
+The feed starts with 6 credits per partition and counts the credits outstanding. Unstalled, the credit loop holds half its length in cycles, because the feed sends one tuple every two cycles. That is 4 credits for the 8-cycle loop of a link without a repeater, and 5 with a repeater stage each way. After a stall the landing queue would stay occupied while the feed goes on at the paced rate, since the feed sends exactly as fast as issue takes, and every later tuple would wait about 6 cycles more. So whenever more credits are outstanding than the unstalled loop holds, the feed stops sending to that partition until all 6 have returned, and then resumes paced sending on the next matching slot. The next tuple then finds the landing queue empty and takes 5 cycles again. The landing queue of 6 entries holds every tuple that the feed can have sent.
+
+Sweep, bypass and flush
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The triggers, victims and port-level rules are in Interface, Sweep and flush. The victim selector reads ``st_fill`` and ``st_heat`` of the four partitions and sends ``sw_start`` to the victim. The partition stops issue, lets its last write-back complete, and reads one set per cycle for as long as it holds ``sw_credit`` credits, one per spill buffer word reserved for it. From that point until ``sw_done`` its tuples leave the landing queue as bypass partials. Each set read drives ``sw_valid``, ``sw_mask`` and ``sw_data`` for one cycle. A partition that is not sweeping drives zeros, so the top merges the four buses with OR gates and registers the result once before the spill buffer. After the 256 reads, a second pass of 256 cycles writes zero valid words, because the valid macro cannot be read and written in one cycle. A sweep therefore takes at least 512 cycles. No trigger is taken again until the victim's ``st_fill``, as registered at the top, reads 0.
+
+A flush first drains the engine. From the cycle in which the write reaches the core, ``in_ready`` is held low. The flush waits for a running sweep to end, and then until ingress, hash, FIFOs, feed links, landing queues, pipelines and partial queues are empty, every feed credit has returned and every partition reports ``st_idle``. Only then are the fills tested, and each partition with a nonzero fill is swept in index order. ``STATUS.flush_busy`` clears when the spill buffer and every partial queue are empty and the last entry has been transferred at the output.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 17 40 18
+
+   * - Macro
+     - Size (um)
+     - Use
+     - Count
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - key and accumulator, one each per way, 8 per partition
+     - 32
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - valid bit and hit-age of every way, 1 per partition
+     - 4
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - spill buffer, top
+     - 8
+
+Every macro obstructs M1 to M4 and has its signal pins on its left edge on M4. Clock to read data is 218 ps and the input setup and hold are 50 ps, from typical views only.
+
+Each way was planned on one ``fakeram_256x128``, which the memory release withdraws. It is rebanked onto two ``fakeram_256x64``, the key beside the accumulator. Both take the same address and enable in the same cycle, so the read latency stays one cycle and a sweep still reads a whole set (four keys, four accumulators and the valid word) in one cycle. The kit set-up makes a run-time copy of the ASAP7 platform outside the repository and removes the ``fakeram_256x128`` views (LEF, Liberty and Verilog) from it, so that no step can pick the withdrawn macro.
+
+The project has its own simulation models of the three macros, behind the SRAM wrappers. The kit's model of ``fakeram_256x64`` ORs each write into the old word, the kit ships only an empty stub for ``fakeram7_256x32``, and it has no usable model for ``fakeregfile_128x64``. In the project's models a read in a write cycle returns the old word, and read data is unknown in the cycle after one with the enable low. The design never uses read data in that cycle.
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` mode
+     - ``shift`` mode
+     - Domain
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - datapath, partitions, spill buffer, configuration and counters
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - cfg side of the register port
+
+In ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1) both clock ports carry the scan clock. Uncertainty is 30 ps for setup and 8 ps for hold in every mode. Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. The SRAM views are typical only and sign-off derates them by 10%, so every figure that rests on them is an estimate.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset pin, ``core_rst_n`` and ``cfg_rst_n``. Each pin enters a ``hagg_reset_sync`` clocked in its domain. Two flops with an asynchronous clear assert the reset at once and release it after two edges, and two plain flops follow them, so that both assertion and release reach the logic on a clock edge and are timed. Without the two plain flops, skew on the raw assertion could reset the request flop of a register write while its address and data flops were still loading, and corrupt the write. The synchronized reset is then distributed as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset passes the top's reset register and the partition's input register, and the top's own core logic takes a matching second register, so that the feed and every partition leave reset on the same edge.
+
+A reset of the core domain alone clears the configuration to its reset values, the counters, every queue, FIFO, link, pipeline, credit count and slot parity, the spill buffer's valid mask and the sweep state. The key and accumulator words keep their contents, and after the release each partition clears its valid words in 256 cycles before it raises ``st_ready``. The core side of the register handshake returns to idle and takes a request still raised after the reset as a new one. The ``cfg_clk`` side is not touched.
+
+A reset of the ``cfg_clk`` domain alone clears the request flop, ``reg_ack`` and ``reg_rdata``. The address and data holding flops have no reset. The core domain and all traffic go on, and the core side sees the request fall and lowers its acknowledge. The outcome of each reset at the ports, including resets in the middle of a register transfer, is given in Interface, Register transfers and resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay asserted until the assertion has reached the last flop that it clears and the register handshake has settled. The lengths below add up the stages on that path, one edge per flop. The synchronizer is counted at two edges although it clears at once, so the sum is an upper bound that does not rest on the untimed asynchronous path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``core_rst_n`` (``core_clk`` edges)
+     - ``cfg_rst_n`` (``cfg_clk`` edges)
+   * - Synchronizer
+     - 2
+     - 2
+   * - Alignment flops
+     - 2
+     - 2
+   * - Distribution
+     - 2 (top reset register, partition input register)
+     - 0
+   * - Register handshake
+     - 2
+     - 0
+   * - Minimum length
+     - 8 cycles (7.5 ns)
+     - 4 cycles (20 ns)
+
+The core side of the register port takes the request through a two-flop synchronizer without reset. Its two edges are added to the core reset so that the core side leaves reset only after that synchronizer shows the request that the ``cfg_clk`` side holds during the reset, and takes it once and whole. The acknowledge stays low for at least the 8 cycles of the reset (7.5 ns), more than one ``cfg_clk`` period, so the ``cfg_clk`` side sees it fall.
+
+The ``cfg_clk`` reset needs no handshake term. Its request flop is cleared on the third edge, the core side lowers the acknowledge within three ``core_clk`` cycles (2.8 ns, less than one ``cfg_clk`` period), and the acknowledge synchronizer has taken the low value during the four edges of the release, before the ``cfg_clk`` side leaves reset. Both resets may be asserted in any order and overlap in any way.
+
+In ``scan_mode`` each ``hagg_reset_sync`` passes its reset pin straight to its output, so the tester controls the reset of both domains. The two asynchronous flops of each synchronizer are the only flops left out of the scan chains.
+
+Clock-domain crossings
+----------------------
+
+Apart from the reset synchronizers, every crossing is in the register port. The ``cfg_clk`` side raises a request with the write flag, address and data held in flops without reset. These stay stable from before the request rises until the synchronized acknowledge has been seen. The core side samples them only after its synchronized request has risen. A read loads the holding register in ``core_clk`` before the acknowledge rises, and the ``cfg_clk`` side samples it only after its synchronized acknowledge. The holding register has no reset, so a core reset during the capture cannot clear it. Each synchronizer is a two-flop cell behind the ``hagg_sync`` wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 16 40
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - request
+     - ``cfg_clk`` request flop
+     - ``core_clk``
+     - ``hagg_sync``, two flops
+   * - write flag, address, write data
+     - ``cfg_clk`` holding flops, no reset
+     - ``core_clk``
+     - held stable, sampled after the synchronized request
+   * - acknowledge
+     - ``core_clk`` acknowledge flop
+     - ``cfg_clk``
+     - ``hagg_sync``, two flops
+   * - read data
+     - ``core_clk`` holding register, no reset
+     - ``cfg_clk``
+     - held stable, sampled after the synchronized acknowledge
+   * - ``core_rst_n``
+     - pin
+     - ``core_clk``
+     - ``hagg_reset_sync``
+   * - ``cfg_rst_n``
+     - pin
+     - ``cfg_clk``
+     - ``hagg_reset_sync``
+   * - ``scan_en``, ``scan_mode``
+     - pins
+     - both clocks
+     - held at 0 in ``func``, not synchronized
+
+The constraints bound every path between the two clocks by a maximum delay of one ``core_clk`` period, data path only, rather than cutting them. Held data then always arrives before the two synchronizer edges of its qualifier.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+One LEF serves all four copies. The nine macros stand in two rows along the north edge. Each way's key macro is mirrored (MY, pins on its right) and faces its accumulator macro (R0, pins on its left) across an 8 um pin channel, where that way's compare and accumulator select start. The first row holds ways 0 and 1 and the valid macro with its own 8 um channel on its west side, and the second row holds ways 2 and 3. The backs of way 0's accumulator and way 1's key macro abut. The first row's read data crosses the second row on M5. A logic band between the second row and the south edge holds the pipeline, the queues and the sweep output registers.
+
+The first row sets the width: 2 x (16.72 + 8 + 16.72) + 8 + 8.36 = 99.24 um, so the block is 100 um wide. The height follows from the 53% placement utilization at RTL freeze, which counts standard-cell area over the core less the macros.
+
+.. list-table:: Partition size
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - About 2,700 flops at 0.29 um² (landing queue 624, partial queue 512, sweep output 517, pipeline and forwarding about 800, control)
+     - 780 um²
+   * - About 21,300 other instances at 0.10 um²
+     - 2,130 um²
+   * - Standard cells, 24,000 instances
+     - 2,910 um²
+   * - Placement area at 53%
+     - 5,490 um²
+   * - Macros, 8 x 702.2 + 351.1
+     - 5,970 um²
+   * - Core
+     - 11,460 um², 100 x 115 um
+
+The macro rows take 84 um of the 115 um height, leaving a logic band of 31 um. The 799 signal pins stand on the south edge on M5, grouped by interface: tuple link, partial queue, sweep bus, status, and clock, reset and scan. At one pin every second M5 track (0.048 um pitch) they take about 77 um of the 100 um edge. Routing is M1 to M6. The power grid is M1 rails with M5 and M6 straps, and the supply pins are on M6.
+
+Top
+~~~
+
+The outline is a rectangle notched at its northeast corner around the decompressor's SRAM array. The four partitions stand in one row along the north edge, ``u_bucket0`` to ``u_bucket3`` from west to east, all in R0, so that each bit's pin lies at the same offset in every copy. The gaps between neighbours, and between a partition and the north or west die edge or the notch, are routing channels of at most 12 um. Below the row a strip along the whole south edge is the top's placement region, and it runs on east beyond the row, under the notch.
+
+Tuples and the register port enter the strip's west end, with the clock, reset and test pins on the same edge, and the hash follows. The crossbar and FIFOs sit below the middle of the row, so every feed link is within about 200 um, and the victim selector, configuration and counters sit beside them. The partials and sweep bus of each partition come straight down into the strip. The sweep buses are ORed eastward and registered once, and the spill buffer and output stage stand in the east end under the notch, where the partials leave on the south edge.
+
+The strip's height is set by the east-west wires at its worst cuts, east of the middle of the row. Between ``u_bucket2`` and ``u_bucket3`` the ORed sweep bus (517 wires), the partials of three partitions with their credits (390), the feed of ``u_bucket3`` (106) and the status and sweep control of ``u_bucket3`` (about 35) make about 1,050 wires, all on the horizontal layers.
+
+.. list-table:: Horizontal tracks in the strip
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks per um
+   * - M2
+     - 0.036
+     - 27.8
+   * - M4
+     - 0.048
+     - 20.8
+   * - M6
+     - 0.064
+     - 15.6
+   * - Total
+     -
+     - 64.2
+
+Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. With channels of 10 um the row is 450 um long, and the strip runs about 110 um further east under the notch for the spill buffer and output stage, so the first estimate of the outline is about 560 x 165 um (10 + 115 + 40 um high). The strip's cell utilization is low (about 10%), since wires and not cells set its height.
+
+Top routing is M1 to M7, with M7 alone over the partitions. M8 and M9 carry power only. The grid has M1 rails in the strip, M7 straps down to the partitions' M6 supply pins, and an M8/M9 mesh.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Macro power
+   * - ``hagg_bucket``
+     - 8 ``fakeram_256x64`` at 4 mW, 1 ``fakeram7_256x32`` at 2.5 mW
+     - 34.5 mW each, 138 mW for four
+   * - ``hagg``
+     - 8 ``fakeregfile_128x64`` at 3 mW
+     - 24 mW
+
+The static drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, because the drop through the top's grid to a partition's M6 pins adds to the drop inside it. Each level is checked with its own share, a partition with its own power, macros included. Sign-off feeds each rail at points on the M9 straps 50 um apart, standing in for the chip's bump array. The logic power comes from the activity of the workload run.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Macro read to compare register
+     - 943 - 30 uncertainty - 240 (218 ps + 10%) - setup and OCV (about 50 ps)
+     - about 620 ps for wire, XOR-reduce, forwarding merge and encode
+   * - Accumulate
+     - 943 - 30 - clock to output (about 70 ps) - setup and OCV (about 50 ps)
+     - about 790 ps for the 4:1 select, 44-bit add, overflow test and write-data select
+   * - Input port to first register
+     - 943 - 400 - 30
+     - 513 ps of wire and setup, no logic before the skid register
+   * - Last register to output port
+     - 943 - 490 - 30
+     - 423 ps for clock insertion, clock to output and wire
+   * - Register port
+     - 5,000 - 2,000 - 30, each way
+     - 2,970 ps on ``cfg_clk``
+   * - Partition ports
+     - 943 - 400 - 30
+     - 0.51 ns inside the partition
+
+The output budget has to hold the insertion delay to the output registers. With about 70 ps clock to output and a short wire, the output registers sit at the south edge beside the ``out_*`` pins on an early branch of the tree, with at most about 330 ps of insertion at SS.
+
+Every partition boundary is registered on both sides, so the partition's port budget is one flop and a wire. The partition is constrained with input and output delays of 0.40 ns of the 0.943 ns period at its ports, leaving 0.51 ns inside for the wire to the first flop, or for insertion, clock to output and wire from the last flop. The top's share covers its own flop and its wire to the partition pin.
+
+Scan and clock gating
+---------------------
+
+Every flop but the reset synchronizers is a scan flop. Chains stay in one clock domain and hold at most 1,200 flops. Each partition has four chains on its own scan ports, which the top routes to ``scan_in[15:0]`` and ``scan_out[15:0]``, four bits per partition. The top has sixteen chains of its own on bits 16 to 31, where bit 31 is the ``cfg_clk`` chain. Four chains per partition hold up to 4,800 flops against the estimate of about 2,700, and the top's fifteen ``core_clk`` chains up to 18,000. The chains are stitched by location after the first global placement. Clock gates are the kit's ICG behind the ``hagg_clock_gate`` wrapper, with the test enable on ``scan_en``, so every gated clock runs during shift.
+
+Sizing
+------
+
+``WAYS`` sets the ways per set, 3 or 4. Four are planned and give 44 macros. Three give 7 macros per partition and 36 in all, with a capacity of 768 entries per partition and the same throughput. The estimates are 24,000 placed instances per partition and 14,000 at the top. The locked cell ceilings are twice these, 48,000 and 28,000. Cells are counted at the first synthesis of each level, and the measured counts are recorded in the runs table.
+
+Threshold voltage
+-----------------
+
+Cells are LVT first. SLVT cells are at most 32% of the instances of each level, counted on the netlist by the project's own script. LVT use is not limited.
+
+Throughput
+----------
+
+The even/odd schedule gives each partition one tuple every two cycles, 0.5 per cycle, and the engine 2.0. A queueing estimate of the dispatch with 8-entry FIFOs, the paced feed, its credit loop and uniform partitions gives about 1.77 tuples per cycle. The output carries at most two partials per cycle. When every key is new and the tables are full, every tuple leaves as a partial, and a sweep every 8,192 tuples adds at most 1,024 entries, so the output needs at most 1.125 entries per tuple. That caps the input at 1.78 tuples per cycle, just above the dispatch estimate. The swept partition's tuples bypass rather than wait, so a sweep costs little input rate. Both estimates are above the specification's 1,600 accepted tuples per 1,000 cycles with uniform keys and 1,400 with a sweep every 8,192 tuples. The testbench measures the real figures.
+
+Verification
+------------
+
+The reference model (``model/hagg_model.py``) implements the function of Interface for 3 or 4 ways: hash, lookup, lowest free way, set-full partials, overflow of the sum and count, hit-age and heat, fill, victim choice, sweeps and flush. It takes a trigger decision and runs a whole sweep when its caller asks, because the cycle at which a trigger is taken is the RTL's and is not modelled. ``tests/test_model.py`` checks it against cases worked by hand. ``model/gen_cases.py`` writes the tuple files in ``tests/cases`` from fixed seeds, and the model writes their expected partials per partition and the per-key totals. The sum overflows only after 4,097 full-scale values of one key, so the case that tests it is longer than the others. The count cannot overflow in a bench run and is covered by the model's tests alone.
+
+The self-checking top-level testbench is written from this specification and Interface by another engineer than the RTL's author. It checks every key's count and sum over all partials, swept and flushed entries against the input, and the exact partial sequence of each partition where no sweep runs.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``+test=workload``
+     - Uniform keys at full rate, printing ``FIGURE uniform_tuples_per_kcycle``. Its activity gives the power figure, and the insert latency is checked over it.
+   * - ``+test=sweep``
+     - A sweep every 8,192 tuples, printing ``FIGURE sweep_tuples_per_kcycle``, and flushes in mid-traffic.
+   * - ``+test=hazards``
+     - Colliding keys, full sets, back-to-back keys of one set and the last free way.
+   * - ``+test=stalls``
+     - Long ``out_ready`` stalls on full tables, and the insert latency after each stall.
+   * - ``+test=watermark``
+     - One partition at the watermark with all heats equal.
+   * - ``+test=resets`` and variants
+     - Each reset alone in mid-traffic, both together, at the minimum lengths, from a random start state, in each cycle of a register transfer, and an access in the first cycle after each reset ends.
+   * - ``+test=regs``
+     - Every register, with reads while counters count.
+   * - ``+test=cases``
+     - The files of ``tests/cases`` against their expected partials and totals.
+
+The partition carries an assertion that no counted tuple exceeds the insert latency limit, under the rule of Partition pipeline, Insert latency. The insert latency script (``scripts/insert_latency.py``) reports the measured figure. The floorplan check (``scripts/check_floorplan.py``) holds the placed layout and the flow settings to this floorplan and to the scan targets, channel widths included.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The insert pipeline with its forwarding entry, and the sweep, bypass and credit messages between the top and a partition, are model-checked in Murphi. ``make model`` runs both models outside CI. Their findings, and what the models leave out, are recorded in this section.
