@@ -1,0 +1,64 @@
+# synthesis: $(1) block, $(2) sources, $(3) constraints, $(4) further environment
+synthesize = echo "synthesis: $(1)"; mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs; \
+  rm -rf $(BUILD)/$(1)/synth/stages; \
+  SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(3) SYNTH_RTL="$(2)" SYNTH_LIBS="$(SS_LIBS)" $(4) \
+    timeout $(STEP_TIMEOUT) gatesyn tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+    || { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
+  grep -E "OUT-012|FLOW-04[0-2]" $(BUILD)/$(1)/logs/synth.log | cut -c1-200
+
+# one layout step: $(1) block, $(2) step script under flow/lib, $(3) further environment
+layout = echo "layout: $(1) $(2) $(3)"; mkdir -p $(BUILD)/$(1)/logs; \
+  $(3) LAYOUT_HOOKS=tools/hooks.tcl BLOCK=$(1) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  BLOCK_LEFS="$($(1)_LEFS)" BLOCK_LIBS_SS="$($(1)_LIBS_SS)" BLOCK_LIBS_FF="$($(1)_LIBS_FF)" BLOCK_LIBS_TT="$($(1)_LIBS_TT)" \
+    timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
+    > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
+    || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2)$(4).log | tail -20; exit 1; }
+
+# equivalence of the synthesized netlist with the RTL: $(1) block, $(2) sources and reference
+# options, $(3) clocks, $(4) further job lines
+# The checker takes no path through a link and no input in its own folder, so it runs in the
+# real build folder on copies.
+EQCHECK_RUN = $(realpath $(BUILD))/$(1)/eqcheck
+
+define eqcheck_rule
+equivalence-$(1): $(BUILD)/$(1)/eqcheck/pass
+$(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/synth/$(1).v
+	@echo "eqcheck: $(1)"
+	@rm -rf $(BUILD)/$(1)/eqcheck
+	@mkdir -p $(BUILD)/$(1)/eqcheck/in
+	@gatesyn ref --top $(1) --lib "$(SS_LIBS) $(MACRO_LIBS) $($(1)_LIBS_SS)" $(2) \
+	  -o $(BUILD)/$(1)/eqcheck/in/ref.v --findings $(BUILD)/$(1)/eqcheck/findings.txt \
+	  > $(BUILD)/$(1)/logs/eqcheck_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eqcheck_ref.log; exit 1; }
+	@cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/eqcheck/in/net.v
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(SPACE),$(COMMA) ,$(foreach lib,$(SS_LIBS) $(MACRO_LIBS) $($(1)_LIBS_SS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(SPACE),$(COMMA) ,$(3))]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQCHECK_SECONDS)" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  $(4) > $(BUILD)/$(1)/eqcheck/job.yaml
+	@cd $(call EQCHECK_RUN,$(1)) && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
+	  || { tail -20 log.txt; exit 1; }
+	@grep -i "verdict" $(BUILD)/$(1)/eqcheck/log.txt
+	@touch $$@
+endef
+
+SPACE := $(subst ,, )
+COMMA := ,
+EQCHECK_SECONDS := 1200
+
+# the top keeps the partitions as boxes, and has two clocks, for which the control rule is
+# left out
+$(eval $(call eqcheck_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
+$(eval $(call eqcheck_rule,hagg,$(TOP_RTL) --blackbox hagg_bucket,core_clk cfg_clk,"control_rule: off"))
