@@ -1,0 +1,18 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+
+load_stage floorplan SS
+read_flow_constraints
+
+global_placement -timing_driven -density $place_density {*}$place_options
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+set stage place
+source flow/lib/timing_report.tcl
+save_stage place
