@@ -7,6 +7,7 @@ module hagg_reset_sync (
 
   logic [1:0] sync_stage;
   logic [1:0] align_stage;
+  logic       test_reset_n;
 
   // asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge rst_n_async) begin
@@ -24,6 +25,15 @@ module hagg_reset_sync (
   end
 
   // tester controls the reset in scan mode
-  assign rst_n = scan_mode ? rst_n_async : align_stage[1];
+  // The gate is a cell of its own so that synthesis cannot merge the reset port into the
+  // logic behind it. Its output is then constant in functional mode, and the port has no
+  // timed path to the flops there.
+  AND2x2_ASAP7_75t_L u_test_reset (
+    .A (rst_n_async),
+    .B (scan_mode),
+    .Y (test_reset_n)
+  );
+
+  assign rst_n = test_reset_n | (align_stage[1] & !scan_mode);
 
 endmodule
