@@ -1,0 +1,46 @@
+include = "signoff/hagg_bucket.limits.toml"
+design = "designs/hagg_bucket.json"
+
+[files]
+synth = "build/hagg_bucket/synth/hagg_bucket.v"
+def = "build/hagg_bucket/final/hagg_bucket.def"
+gds = "build/hagg_bucket/final/hagg_bucket.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hagg_bucket_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hagg_bucket_shift.sdc"]
+
+# the boundary is registered on both sides, so the top keeps 400 ps of the period for its flop and wire
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
