@@ -70,7 +70,7 @@ Each fault below was found by working a concrete case through the plan before de
    * - B
      - The reset synchronizer's output is asserted asynchronously and drives synchronous reset logic. Skew lets it reset the request flop of a register write while the address and data flops are not yet reset, and the write is corrupted.
      - serious
-     - Each synchronizer output passes two plain flops in its domain before it is distributed. The address and data holding flops have no reset. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
+     - The address and data holding flops have no reset, so a reset that clears the request flop cannot change what the core samples, and the core runs a request only on the rising edge of its synchronized request. Two plain flops after each synchronizer hold the release, so that every flop leaves reset on one timed edge. The assertion passes at once, so that the ports close in the first edge of a reset, and the register port does not acknowledge a request during which the core was reset. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
      - ``+test=resets`` variants at the minimum lengths in each cycle of a register transfer
    * - C
      - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.

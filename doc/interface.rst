@@ -43,7 +43,7 @@ Each reset is asserted asynchronously and released synchronously inside its own 
      - The ``cfg_clk`` side of the register handshake, ``reg_ack`` and ``reg_rdata``
      - Configuration, counters and all traffic
 
-A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished. ``out_valid`` is low while the core domain is in reset. ``reg_ack`` stays low while either domain is in reset, so the register port accepts no transfer until both domains run.
+A reset takes effect at the first rising edge of its clock after the pin falls, and the ports of its domain close there. A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished. ``out_valid`` is low while the core domain is in reset. ``reg_ack`` stays low while either domain is in reset, so the register port accepts no transfer until both domains run.
 
 Tuple input
 -----------
@@ -67,7 +67,7 @@ Tuple input
      - in
      - Lane 1 tuple
 
-A beat is transferred on a rising edge of ``core_clk`` where ``in_valid[0]`` and ``in_ready`` are both high. It carries one tuple (``in_valid = 2'b01``) or two (``2'b11``). Lane 0 comes before lane 1. The source must hold a beat stable until it is transferred. ``in_ready`` does not depend on ``in_valid`` in the same cycle. ``in_ready`` is low while the core domain is in reset or clearing its tables, while ``CTRL.enable`` is 0, while a flush is in progress, and while the dispatch FIFOs cannot take two more tuples for the partitions that the beat may address. A key may take any 64-bit value.
+A beat is transferred on a rising edge of ``core_clk`` where ``in_valid[0]`` and ``in_ready`` are both high. It carries one tuple (``in_valid = 2'b01``) or two (``2'b11``). Lane 0 comes before lane 1. The source must hold a beat stable until it is transferred. ``in_ready`` does not depend on ``in_valid`` in the same cycle. ``in_ready`` is low while the core domain is in reset or clearing its tables, while ``CTRL.enable`` is 0, while a flush is in progress, and while the skid buffer ahead of the dispatch is full. The skid fills when a dispatch FIFO has no room for the tuples of the beat at its head. ``in_ready`` falls two cycles after ``CTRL.enable`` is cleared or a flush begins, and the engine takes no beat after that. A key may take any 64-bit value.
 
 Hash
 ~~~~
@@ -172,7 +172,7 @@ A sweep empties one partition. Its entries go through the spill buffer to the ou
      - ``SWEEP_INTERVAL`` is not 0, and that many tuples have been accepted since the last interval sweep or since reset
      - The partition with the lowest heat among those with a nonzero fill
 
-Ties go to the lowest partition index. A partition with zero fill is never swept. After a sweep, no trigger is taken until the swept partition's fill, as seen at the top, has fallen to 0. An interval that expires while a sweep runs, or while no partition has a nonzero fill, stays pending until it can be taken, and the tuple count restarts when its sweep starts. A watermark or interval change takes effect at the next trigger decision and does not stop a running sweep.
+Ties go to the lowest partition index. A partition with zero fill is never swept. After a sweep, no trigger is taken until the swept partition's fill, as seen at the top, has fallen to 0. The interval count runs from reset over every accepted tuple, whatever ``SWEEP_INTERVAL`` holds, saturates at its largest value, and restarts only when an interval sweep starts. Writing a nonzero ``SWEEP_INTERVAL`` at or below the count therefore triggers a sweep at the next decision. An interval that expires while a sweep runs, or while no partition has a nonzero fill, stays pending until it can be taken. A watermark or interval change takes effect at the next trigger decision and does not stop a running sweep.
 
 A sweep takes at least 512 cycles: 256 set reads, paced by the spill buffer's free space, and 256 cycles that clear the valid words.
 
@@ -312,7 +312,7 @@ Sweeps, flushes and register writes
    * - ``WATERMARK`` or ``SWEEP_INTERVAL`` written during a sweep
      - The running sweep finishes; the new value applies to the next decision
    * - ``CTRL.enable`` cleared
-     - ``in_ready`` falls within 4 ``core_clk`` cycles of the write. Accepted tuples are processed.
+     - ``in_ready`` falls two ``core_clk`` cycles after the write takes effect. Accepted tuples are processed.
 
 Test
 ----

@@ -175,7 +175,9 @@ In ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1) both clock ports carry the sca
 Resets
 ------
 
-Each domain has its own active-low asynchronous reset pin, ``core_rst_n`` and ``cfg_rst_n``. Each pin enters a ``hagg_reset_sync`` clocked in its domain. Two flops with an asynchronous clear assert the reset at once and release it after two edges, and two plain flops follow them, so that both assertion and release reach the logic on a clock edge and are timed. Without the two plain flops, skew on the raw assertion could reset the request flop of a register write while its address and data flops were still loading, and corrupt the write. The synchronized reset is then distributed as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset passes the top's reset register and the partition's input register, and the top's own core logic takes a matching second register, so that the feed and every partition leave reset on the same edge.
+Each domain has its own active-low asynchronous reset pin, ``core_rst_n`` and ``cfg_rst_n``. Each pin enters a ``hagg_reset_sync`` clocked in its domain. Two flops with an asynchronous clear assert the reset at once and release it after two edges. Two plain flops then hold the release for two more edges, so that the release reaches every flop of the domain on one timed edge. The synchronized reset is distributed as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is one net to the top's units and to the ``rst_n`` port of every partition, with no flop on any branch, so that the feed and every partition leave reset on the same edge and agree on the read-slot parity.
+
+Because the assertion passes at once, every flop of a domain takes the reset on the first edge after the pin falls, and no port takes a transfer in the cycles while the reset reaches the logic behind it. Skew on that assertion cannot corrupt a register write. The address and data holding flops of the register port have no reset, so a ``cfg_clk`` reset that clears the request flop leaves unchanged what the core may still sample. The core runs a request only on the rising edge of its synchronized request. The register port also sees the core reset through a third ``hagg_reset_sync``, clocked by ``cfg_clk`` and fed by ``core_rst_n``. It raises no acknowledge while the core is in reset, and a request during which the core was reset is not acknowledged: it is dropped when the core answers and taken again, so that the core applies it to the values after its reset.
 
 A reset of the core domain alone clears the configuration to its reset values, the counters, every queue, FIFO, link, pipeline, credit count and slot parity, the spill buffer's valid mask and the sweep state. The key and accumulator words keep their contents, and after the release each partition clears its valid words in 256 cycles before it raises ``st_ready``. The core side of the register handshake returns to idle and takes a request still raised after the reset as a new one. The ``cfg_clk`` side is not touched.
 
@@ -184,7 +186,7 @@ A reset of the ``cfg_clk`` domain alone clears the request flop, ``reg_ack`` and
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-A reset pin must stay asserted until the assertion has reached the last flop that it clears and the register handshake has settled. The lengths below add up the stages on that path, one edge per flop. The synchronizer is counted at two edges although it clears at once, so the sum is an upper bound that does not rest on the untimed asynchronous path.
+A reset pin must stay asserted until every flop that it clears has taken it and the register handshake has settled. The lengths below add up the stages of that path, one edge per flop. The synchronizer is counted at two edges although it asserts at once, so the sum does not rest on the untimed asynchronous path.
 
 .. list-table::
    :header-rows: 1
@@ -198,19 +200,19 @@ A reset pin must stay asserted until the assertion has reached the last flop tha
    * - Alignment flops
      - 2
      - 2
-   * - Distribution
-     - 2 (top reset register, partition input register)
+   * - Request synchronizer of the register port
+     - 2
      - 0
-   * - Register handshake
+   * - Acknowledge low at the far side
      - 2
      - 0
    * - Minimum length
      - 8 cycles (7.5 ns)
      - 4 cycles (20 ns)
 
-The core side of the register port takes the request through a two-flop synchronizer without reset. Its two edges are added to the core reset so that the core side leaves reset only after that synchronizer shows the request that the ``cfg_clk`` side holds during the reset, and takes it once and whole. The acknowledge stays low for at least the 8 cycles of the reset (7.5 ns), more than one ``cfg_clk`` period, so the ``cfg_clk`` side sees it fall.
+The core side of the register port takes the request through a two-flop synchronizer without reset. Its two edges are added to the core reset, so that the core side leaves reset only after that synchronizer shows the request that the ``cfg_clk`` side holds, and takes it once and whole. Two more edges let the acknowledge, cleared by the reset, reach the core side's own view before the release. The ``cfg_clk`` side sees the core reset at once through its own synchronizer, and keeps it for four ``cfg_clk`` edges after the pin rises.
 
-The ``cfg_clk`` reset needs no handshake term. Its request flop is cleared on the third edge, the core side lowers the acknowledge within three ``core_clk`` cycles (2.8 ns, less than one ``cfg_clk`` period), and the acknowledge synchronizer has taken the low value during the four edges of the release, before the ``cfg_clk`` side leaves reset. Both resets may be asserted in any order and overlap in any way.
+The ``cfg_clk`` reset needs no handshake term. Its request flop is cleared on the first edge, the core side lowers the acknowledge within three ``core_clk`` cycles (2.8 ns, less than one ``cfg_clk`` period), and the acknowledge synchronizer has taken the low value during the four edges of the release, before the ``cfg_clk`` side leaves reset. Both resets may be asserted in any order and overlap in any way.
 
 In ``scan_mode`` each ``hagg_reset_sync`` passes its reset pin straight to its output, so the tester controls the reset of both domains. The two asynchronous flops of each synchronizer are the only flops left out of the scan chains.
 

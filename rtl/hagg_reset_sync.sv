@@ -18,8 +18,9 @@ module hagg_reset_sync (
     end
   end
 
-  // Two plain flops follow, so that assertion also reaches the logic on a clock edge
-  // and is timed. Without them, skew on the raw assertion can reset half of a transfer.
+  // Two plain flops delay the release, so that every unit, the partitions included, leaves
+  // reset on one timed edge. Assertion passes at once, so that no port takes a transfer in
+  // the cycles before the reset reaches the logic behind it.
   always_ff @(posedge clk) begin
     align_stage <= {align_stage[0], sync_stage[1]};
   end
@@ -34,6 +35,6 @@ module hagg_reset_sync (
     .Y (test_reset_n)
   );
 
-  assign rst_n = test_reset_n | (align_stage[1] & !scan_mode);
+  assign rst_n = test_reset_n | (sync_stage[1] & align_stage[1] & !scan_mode);
 
 endmodule
