@@ -176,7 +176,7 @@ Ties go to the lowest partition index. A partition with zero fill is never swept
 
 A sweep takes at least 512 cycles: 256 set reads, paced by the spill buffer's free space, and 256 cycles that clear the valid words.
 
-A flush empties the whole engine. From the cycle in which the write reaches the core, ``in_ready`` is held low. The flush waits for a running sweep to end and for every tuple already accepted to reach its table, then sweeps each partition with a nonzero fill, and ends when the spill buffer and every partial queue are empty and the last entry has been transferred at the output. ``STATUS.flush_busy`` is high from the write until that point. A flush written while one is busy is ignored. A flush does not end while ``out_ready`` is held low.
+A flush empties the whole engine. ``in_ready`` falls within five cycles after the write reaches the core and stays low until the flush ends. Tuples accepted in those cycles are part of the flush. The flush waits for a running sweep to end and for every tuple already accepted to reach its table, then sweeps each partition with a nonzero fill, and ends when the spill buffer and every partial queue are empty and the last entry has been transferred at the output. ``STATUS.flush_busy`` is high from the write until that point. A flush written while one is busy is ignored. A flush does not end while ``out_ready`` is held low.
 
 Register port
 -------------

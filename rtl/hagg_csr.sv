@@ -36,8 +36,6 @@ module hagg_csr (
   localparam logic [7:0] ADDR_SWEEPS         = 8'h08;
 
   logic        request_sync;
-  logic [3:0]  startup_count;
-  logic        port_open;
   logic        execute;
   logic        write_hit_ctrl;
   logic        write_hit_watermark;
@@ -64,27 +62,14 @@ module hagg_csr (
     .q   (request_sync)
   );
 
-  // Requests wait 15 cycles after a core reset. A read acknowledged just before
-  // the reset can still be in the cfg capture, and running it again at once would
-  // change the holding register under that capture.
-  assign port_open = &startup_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      startup_count <= '0;
-    end else if (!port_open) begin
-      startup_count <= startup_count + 4'd1;
-    end
-  end
-
   // one execution per rising request, again after a core reset
-  assign execute = request_sync && !acknowledge && port_open;
+  assign execute = request_sync && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync && port_open;
+      acknowledge <= request_sync;
     end
   end
 
