@@ -62,3 +62,6 @@ EQCHECK_SECONDS := 1200
 # left out
 $(eval $(call eqcheck_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
 $(eval $(call eqcheck_rule,hagg,$(TOP_RTL) --blackbox hagg_bucket,core_clk cfg_clk,"control_rule: off"))
+
+# flat timing of both levels, from the files of their sign-off runs
+flat_timing = timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
