@@ -58,72 +58,174 @@ hagg_LIBS_SS := $(abspath $(BUCKET_LIB_SS))
 hagg_LIBS_FF := $(abspath $(BUCKET_LIB_FF))
 hagg_LIBS_TT := $(abspath $(BUCKET_LIB_TT))
 
-LAYOUT_LIB := flow/lib/common.tcl flow/lib/checks.tcl tools/hooks.tcl
+
+LAYOUT_LIB := flow/lib/common.tcl flow/lib/checks.tcl tools/hooks.tcl $(KIT_STAMP)
+LAYOUT_SETTINGS = $(THREADS) $(DONT_USE)
 
 include tools/tools.mk
 
-.PHONY: all kit synth abstract ci-place equivalence-hagg_bucket equivalence-hagg FORCE
-all: $(TOP)/place.odb
+.PHONY: all kit synth abstract views gds pictures handoff signoff ci-place FORCE
+all: handoff
 
 # kit set-up; the digest file changes date only when the kit does
 kit: $(KIT_STAMP)
 $(KIT_STAMP): FORCE
 	python3 scripts/kit_setup.py --target $(BUILD)/kit/asap7
 
+# A step is redone when the content of its inputs changes, not their dates, which a fresh
+# checkout renews: its stamp holds a digest of them and is rewritten only when that differs.
+# stamp: $(1) stamp file, $(2) input files, $(3) settings that count too
+stamp = mkdir -p $(dir $(1)); \
+  digest=$$({ echo "$(3)"; sha256sum $(2); } | sha256sum | cut -d' ' -f1); \
+  if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$digest" ]; then echo "$$digest" > $(1); fi
+
 # synthesis
 synth: $(BUCKET)/synth/hagg_bucket.v $(TOP)/synth/hagg.v
 
-$(BUCKET)/synth/hagg_bucket.v: $(BUCKET_RTL) constraints/hagg_bucket_func.sdc constraints/margins.sdc tools/synth.tcl $(KIT_STAMP)
+$(BUCKET)/synth/hagg_bucket.stamp: $(BUCKET_RTL) constraints/hagg_bucket_func.sdc constraints/margins.sdc \
+    tools/synth.tcl $(KIT_STAMP) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(WAYS))
+$(BUCKET)/synth/hagg_bucket.v: $(BUCKET)/synth/hagg_bucket.stamp
 	@$(call synthesize,hagg_bucket,$(BUCKET_RTL),constraints/hagg_bucket_func.sdc,SYNTH_PARAMETERS=WAYS=$(WAYS))
 
-$(TOP)/synth/hagg.v: $(TOP_RTL) constraints/hagg_func.sdc constraints/margins.sdc tools/synth.tcl $(KIT_STAMP) $(BUCKET_LIB_SS)
+$(TOP)/synth/hagg.stamp: $(TOP_RTL) constraints/hagg_func.sdc constraints/margins.sdc tools/synth.tcl \
+    $(KIT_STAMP) $(BUCKET_LIB_SS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(TOP)/synth/hagg.v: $(TOP)/synth/hagg.stamp
 	@$(call synthesize,hagg,$(TOP_RTL),constraints/hagg_func.sdc,SYNTH_BLOCK_LIBS=$(BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket)
 
-# floorplan: size, macros, taps, grid and pins
-$(BUCKET)/floorplan.odb: $(BUCKET)/synth/hagg_bucket.v $(LAYOUT_LIB) flow/lib/floorplan.tcl flow/lib/grid.tcl \
-    flow/hagg_bucket/setup.tcl flow/hagg_bucket/floorplan.tcl flow/hagg_bucket/grid.tcl constraints/hagg_bucket_func.sdc
-	@$(call layout,hagg_bucket,floorplan)
+# layout steps of a block, each from the database of the one before
+#   floorplan  size, macros, taps, grid, pins and scan flops
+#   place      global placement, scan chains, repair, legal placement
+#   clock      tree, then setup and hold repair at SS and FF
+#   groute     global route, and repair on its wires
+#   route      detailed route
+#   eco        the block's own last edits on the routed database
+#   final      fill and supplies, then the files that sign-off and the top read
+STAGES := floorplan place clock groute route eco final
+place_FROM := floorplan
+clock_FROM := place
+groute_FROM := clock
+route_FROM := groute
+eco_FROM := route
+final_FROM := eco
 
-$(TOP)/floorplan.odb: $(TOP)/synth/hagg.v $(BUCKET_LEF) $(LAYOUT_LIB) flow/lib/floorplan.tcl flow/lib/grid.tcl \
-    flow/hagg/setup.tcl flow/hagg/floorplan.tcl flow/hagg/grid.tcl constraints/hagg_func.sdc
-	@$(call layout,hagg,floorplan)
+floorplan_INPUTS = $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl \
+  flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)_func.sdc
+place_INPUTS = flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/timing_report.tcl
+clock_INPUTS = flow/lib/clock.tcl flow/lib/timing_report.tcl flow/$(1)/clock.tcl
+groute_INPUTS = flow/lib/groute.tcl flow/lib/timing_report.tcl
+route_INPUTS = flow/lib/route.tcl
+eco_INPUTS = flow/lib/eco.tcl flow/lib/timing_report.tcl flow/$(1)/eco.tcl
+final_INPUTS = flow/lib/final.tcl flow/lib/timing_report.tcl constraints/$(1)_func.sdc \
+  constraints/$(1)_shift.sdc constraints/margins.sdc
 
-# placement, with its timing report at the slow corner
-$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/place.tcl flow/lib/timing_report.tcl flow/%/setup.tcl
-	@$(call layout,$*,place)
-	@grep -E "^(worst slack|tns)" $(BUILD)/$*/reports/place_timing.rpt
+# the top reads the partition's views at every step
+hagg_VIEWS := $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
+
+define stage_rule
+$(BUILD)/$(1)/$(2).stamp: $(if $($(2)_FROM),$(BUILD)/$(1)/$($(2)_FROM).odb) $(call $(2)_INPUTS,$(1)) \
+    $(LAYOUT_LIB) flow/$(1)/setup.tcl $($(1)_VIEWS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@$$(call layout,$(1),$(2))
+	@grep -hE "^(worst slack|tns)" $(BUILD)/$(1)/reports/$(2)_timing.rpt 2>/dev/null || true
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+$(foreach block,hagg_bucket hagg,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
 
 # each mode's constraints read alone on the floorplan: no unmatched name, no open endpoint
-$(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/modes.tcl constraints/%_func.sdc constraints/%_shift.sdc
+$(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/modes.tcl constraints/%_func.sdc \
+    constraints/%_shift.sdc
 	@$(call layout,$*,modes,MODE=func,_func)
 	@$(call layout,$*,modes,MODE=shift,_shift)
 	@touch $@
 
-# clock tree, a first build for the later stages
-$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb $(LAYOUT_LIB) flow/lib/clock.tcl flow/lib/timing_report.tcl flow/%/clock.tcl
-	@$(call layout,$*,clock)
-	@grep -E "^(worst slack|tns)" $(BUILD)/$*/reports/clock_timing.rpt
-
 # the partition seen from the top: its LEF, and a Liberty view from a session of its own for
-# each corner
-$(BUCKET_LEF) $(BUCKET_LIB_SS) &: $(BUCKET)/place.odb flow/lib/abstract.tcl constraints/hagg_bucket_func.sdc
+# each corner, all from the routed and extracted layout
+views: abstract
+abstract: $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
+
+$(BUCKET)/abstract/views.stamp: $(BUCKET)/final.odb flow/lib/abstract.tcl constraints/hagg_bucket_func.sdc \
+    constraints/margins.sdc $(LAYOUT_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+
+$(BUCKET_LEF) $(BUCKET_LIB_SS) &: $(BUCKET)/abstract/views.stamp
 	@$(call layout,hagg_bucket,abstract,CORNER=SS,_ss)
 
-$(BUCKET_LIB_FF): $(BUCKET)/place.odb flow/lib/abstract.tcl constraints/hagg_bucket_func.sdc
+$(BUCKET_LIB_FF): $(BUCKET)/abstract/views.stamp
 	@$(call layout,hagg_bucket,abstract,CORNER=FF,_ff)
 
-$(BUCKET_LIB_TT): $(BUCKET)/place.odb flow/lib/abstract.tcl constraints/hagg_bucket_func.sdc
+$(BUCKET_LIB_TT): $(BUCKET)/abstract/views.stamp
 	@$(call layout,hagg_bucket,abstract,CORNER=TT,_tt)
 
-abstract: $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
+# GDS: the routed DEF streamed with the cells' layouts, and at the top the partition's
+PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(BUCKET)/final/hagg_bucket.gds $(TOP)/final/hagg.gds
+pictures: $(BUCKET)/final/hagg_bucket.png $(TOP)/final/hagg.png
+
+# picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) LEF of hardened blocks
+picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(4))" PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_RESOLUTION=$(3) \
+  QT_QPA_PLATFORM=offscreen timeout $(STEP_TIMEOUT) openroad -no_init -exit flow/lib/picture.tcl \
+  > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
+
+# $(1) block, $(2) LEF and GDS of its hardened blocks, $(3) microns a pixel of its picture
+define gds_rule
+$(BUILD)/$(1)/final/gds.stamp: $(BUILD)/$(1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(2) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.stamp
+	@echo "gds: $$@"
+	@timeout $(STEP_TIMEOUT) $(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final/$(1).def --out $$@ \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(2)) \
+	  --gds $(CELL_GDS) $(filter %.gds,$(2)) --allow-empty '(fakeram|fakeregfile).*' \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+$(BUILD)/$(1)/final/picture.stamp: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl $(filter %.lef,$(2)) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/picture.stamp
+	@$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$(3),$(filter %.lef,$(2)))
+endef
+$(eval $(call gds_rule,hagg_bucket,,0.05))
+$(eval $(call gds_rule,hagg,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2))
+
+# what the top and sign-off take from each level; one SPEF serves every corner, as the kit
+# has one set of extraction rules
+HANDOFF := $(BUILD)/handoff
+handoff: gds views pictures
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/hagg_bucket $(HANDOFF)/hagg
+	@cp $(BUCKET)/final/hagg_bucket.{gds,def,v,sdc,spef} $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_TT) \
+	  $(BUCKET_LIB_FF) $(HANDOFF)/hagg_bucket/
+	@cp $(TOP)/final/hagg.{gds,def,v,sdc,spef} $(HANDOFF)/hagg/
+	@ls $(HANDOFF)/*
+
+# sign-off of both levels, then the project's own checks on what they signed off
+signoff: handoff
+	signoff run signoff/hagg_bucket.toml
+	signoff run signoff/hagg.toml
+	python3 scripts/check_floorplan.py $(BUCKET)/place.def
+	python3 scripts/check_floorplan.py $(TOP)/place.def
+	python3 scripts/vt_share.py $(TOP)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg_bucket --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --chains $(BUCKET)/reports/scan_chains.rpt
+	scripts/scan_shift_sim --top hagg --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
+	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
+	python3 scripts/insert_latency.py
+	$(call flat_timing)
 
 # continuous integration: the partition through placement, its checks, then equivalence
 ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket
+	python3 scripts/check_floorplan.py $(BUCKET)/place.def
 
-# a picture of a stage, such as make picture-hagg_bucket-place
-picture-%: FORCE
-	BLOCK_LEFS="$(hagg_LEFS)" PICTURE_DEF=$(BUILD)/$(subst -,/,$*).def PICTURE=$(BUILD)/$(subst -,/,$*).png \
-	  PICTURE_RESOLUTION=$(if $(findstring hagg-,$*),0.4,0.1) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
+# a script of one's own in the layout environment of a block, such as
+# make query-hagg_bucket SCRIPT=check.tcl
+query-%: FORCE
+	@$(call layout,$*,query,QUERY_SCRIPT=$(abspath $(SCRIPT)))
 
 FORCE:
+
+# model checks of the insert pipeline and the sweep messages (outside CI)
+include model/murphi/model.mk

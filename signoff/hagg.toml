@@ -55,3 +55,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_csr.acknowledge"]
+reason = "four-phase register handshake: the request level into core_clk and the acknowledge level back into cfg_clk, each through hagg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "held from before the request rises until the acknowledge has been seen; the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.holding"]
+reason = "loaded before the acknowledge rises and held; the cfg side samples it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.sync_stage", "u_core_reset_cfg.sync_stage"]
+modes = ["func"]
+reason = "the core reset pin, synchronized in core_clk for the core logic and in cfg_clk so that the register port sees a core reset at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.sync_stage"]
+modes = ["func"]
+reason = "the cfg reset pin, synchronized in cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins drive the internal resets directly, under the tester's control, so that the synchronizers are bypassed"
+
+# Bits 31 to 24 of the write data belong to no register field (Interface, Register port), so
+# they are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits above every register field are ignored, as the interface specification states"

@@ -38,10 +38,13 @@ foreach entry $partitions x $partition_x {
 }
 
 # The banks stand against the notch so that the output stage keeps the band below them.
+# The unmirrored bank of a pair stands half an M5 pitch off the track grid. On the grid an M5
+# track crosses each of its small M4 pins, and a via there breaks the spacing to the macro's
+# M4 obstruction 0.076 um away; off it the pins are reached along M4 from the channel.
 set bank_y [snap_down [expr {$strip_top - $m - $bank_height}] 0.048]
 foreach {left right} $banks pair {0 1 2 3} {
   set left_x [expr {$spill_x + $pair * $pair_width}]
-  set right_x [snap_up [expr {$left_x + $bank_width + $spill_channel}] 0.048]
+  set right_x [expr {[snap_up [expr {$left_x + $bank_width + $spill_channel}] 0.048] + 0.024}]
   place_macro -macro_name [[lindex $left 1] getName] -location [list $left_x $bank_y] -orientation MY -exact
   place_macro -macro_name [[lindex $right 1] getName] -location [list $right_x $bank_y] -orientation R0 -exact
 }
@@ -56,12 +59,26 @@ foreach row [[ord::get_db_block] getRows] {
 }
 
 # pins: tuples, register port, secondary clock and resets at the strip's west end, partials
-# on the south edge under the output stage, core_clk under the middle of the row, scan at the west
+# on the south edge under the output stage, core_clk under the middle of the row, the scan
+# ports of the chains through each partition under it and the other scan ports at the west
 set west_ports [get_ports {in_* reg_* cfg_clk core_rst_n cfg_rst_n}]
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.3f-%.3f" [expr {$m + 1}] [expr {$strip_top - 2}]]
 set_io_pin_constraint -pin_names [get_ports {out_*}] \
   -region [format "bottom:%.3f-%.3f" [expr {$notch_x - 10}] [expr {$spill_x + 10}]]
 set middle [expr {$notch_x / 2}]
 set_io_pin_constraint -pin_names [get_ports core_clk] -region [format "bottom:%.3f-%.3f" [expr {$middle - 2}] [expr {$middle + 2}]]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region [format "bottom:%.3f-%.3f" 5 30]
+set chain 0
+foreach x $partition_x {
+  set ports {}
+  for {set bit $chain} {$bit < $chain + 4} {incr bit} {
+    lappend ports [get_ports "scan_in\[$bit\]"] [get_ports "scan_out\[$bit\]"]
+  }
+  set_io_pin_constraint -pin_names $ports -region [format "bottom:%.3f-%.3f" [expr {$x + 10}] [expr {$x + 30}]]
+  incr chain 4
+}
+set west_scan_ports [get_ports {scan_en scan_mode}]
+for {set bit $chain} {$bit < 32} {incr bit} {
+  lappend west_scan_ports [get_ports "scan_in\[$bit\]"] [get_ports "scan_out\[$bit\]"]
+}
+set_io_pin_constraint -pin_names $west_scan_ports -region [format "bottom:%.3f-%.3f" 5 30]
 set pin_edges {-exclude top:* -exclude right:*}

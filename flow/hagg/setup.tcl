@@ -6,6 +6,9 @@ set sdc_shift constraints/hagg_shift.sdc
 set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer M5
+set layer_adjustments {}
+set mend_rounds 3
+set groute_options {-critical_nets_percentage 0}
 
 # The platform's wire values give M8 and M9 no resistance, which stops the drop analysis of
 # the grid. These are the extraction rules' values, in the units of the platform's own.
@@ -13,7 +16,7 @@ set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # floorplan
 set channel 10.0
-set strip_height 48.0
+set strip_height 72.0
 set output_stage_width 30.0
 set spill_channel 8.0
 set core_margin 0.54
@@ -21,12 +24,25 @@ set macro_halo 1.0
 set tap_distance 25
 
 # placement
-set place_density 0.45
-set place_options {}
+set place_density 0.30
+set place_options {-routability_driven}
 
 # clock tree: sign-off holds port registers to 30 ps of the mean arrival
 set clock_skew_limit 30
 
+# repair after the tree: setup at SS, hold at SS and FF
+# Sign-off read the partition's hold within 1 ps of the flow, so the top keeps 4 ps, which
+# spares some 2,000 buffers on its scan links.
+set setup_margin 10
+set hold_margin 4
+
+# inputs that keep a hold check in shift mode alone
+set shift_hold_ports {core_rst_n cfg_rst_n}
+
 # checks
-# The partitions' scan outputs have no timing arcs until their chains are stitched.
+# The top's own scan outputs are tied low until its chains are stitched, and have no arcs at
+# the floorplan.
 set excused_endpoints {scan_out*}
+
+# scan chains by clock: port indices of scan_in and scan_out
+set scan_chain_ports {core_clk 16-30 cfg_clk 31}

@@ -17,7 +17,9 @@ lassign [size_of [dict get $key 0]] ram_width ram_height
 lassign [size_of $valid] valid_width
 
 # core width: two ways and the valid macro behind its own channel in the first row
-set way_width [snap_up [expr {2 * $ram_width + $pin_channel}] $track]
+# Macros that abut break the spacing of their own M4 obstructions, so neighbours stand a few
+# tracks apart.
+set way_width [snap_up [expr {2 * $ram_width + $pin_channel + $macro_gap}] $track]
 set core_width [snap_up [expr {2 * $way_width + $pin_channel + $valid_width}] $site_width]
 
 # core height: two macro rows, then a logic band for the placement utilization
@@ -51,7 +53,7 @@ source $kit/openRoad/make_tracks.tcl
 # The first row holds ways 0 and 1 and the valid macro, the second ways 2 and 3, each way
 # under the one above it, so that first-row read data crosses the second row on M5.
 set first_row_y [snap_down [expr {$core_y1 - $ram_height}] $track]
-set second_row_y [expr {$first_row_y - $ram_height}]
+set second_row_y [expr {$first_row_y - $ram_height - $macro_gap}]
 foreach way {0 1 2 3} {
   set y [expr {$way < 2 ? $first_row_y : $second_row_y}]
   set key_x [snap_up [expr {$core_x0 + ($way % 2) * $way_width}] $track]

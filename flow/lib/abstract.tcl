@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 set corner $::env(CORNER)
 set view [string tolower $corner]
 file mkdir $build/abstract
-load_stage place $corner
+load_stage final $corner
 
 # The model is timed without set_driving_cell, which would put the clock port's driver into
 # every arc and hide hold at the top.
@@ -27,7 +27,8 @@ set stream [open $view_sdc w]
 puts $stream [without_drivers $sdc_func]
 close $stream
 read_constraints $view_sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final/$top.spef
 
 write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_$view.lib
 if {$corner eq "SS"} {

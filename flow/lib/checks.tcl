@@ -135,3 +135,31 @@ proc check_supplies {} {
   }
   puts "check_supplies: every supply pin connected, VDD and VSS grids whole"
 }
+
+# the router's markers as its report lists them; none may stand
+proc check_router_markers {stage} {
+  set count [llength [marked_nets $::build/reports/${stage}_drc.rpt markers]]
+  puts "$stage: $count router markers"
+  return $count
+}
+
+# the signal nets that the router's report names, or with markers the markers themselves
+proc marked_nets {report {what nets}} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {$what eq "markers"} {
+    return [regexp -all -inline -line {^\s*violation type:.*$} $text]
+  }
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}

@@ -1,11 +1,12 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 
-load_stage place SS
+load_stage place {SS FF}
 read_flow_constraints
 
 # Each pin is taken off its clock net, and remembered with the register clock pins that
-# shared that net, so that it can join the same clock again below the tree.
+# shared that net, so that it can join the same clock again below the tree. Clock gates sit
+# near the root of the tree and are no guide to a register's arrival.
 proc detach_clock_pins {master_pins} {
   set detached {}
   foreach {master pin} $master_pins {
@@ -15,7 +16,8 @@ proc detach_clock_pins {master_pins} {
       set peers {}
       foreach peer [$net getITerms] {
         set peer_master [[$peer getInst] getMaster]
-        if {[$peer_master isSequential] && ![$peer_master isBlock]} {
+        if {[$peer_master isSequential] && ![$peer_master isBlock]
+            && ![string match ICG* [$peer_master getName]]} {
           lappend peers $peer
         }
       }
@@ -62,7 +64,7 @@ proc attach_to_register_tree {detached buffer} {
     $iterm connect $net
     if {[llength $peers]} {
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_$index -net_name sram_clock_$index
       incr index
@@ -88,10 +90,17 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
 
+estimate_parasitics -placement
 set stage clock
 report_to clock_skew.rpt {
-  report_clock_skew -digits 1
+  foreach corner $::corners {
+    report_clock_skew -scenes $corner -digits 1
+  }
   report_clock_latency -digits 1
 }
 source flow/lib/timing_report.tcl

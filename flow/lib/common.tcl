@@ -3,6 +3,11 @@ set build $::env(BLOCK_BUILD)
 set kit $::env(PLATFORM_DIR)
 file mkdir $build/reports
 set_thread_count $::env(THREADS)
+
+# Every scan flop feeds the next one directly, so hold repair pads most chain links and needs
+# more than its default allowance of buffers.
+set hold_buffer_percent 40
+
 source flow/$block/setup.tcl
 
 # options that only the layout tool in use knows, from its hook file
@@ -48,15 +53,21 @@ proc read_physical {} {
   }
 }
 
-# one corner a session, so that no view mixes corners
-proc read_timing {corner} {
-  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] {
-    read_liberty $lib
+# One corner a session keeps the views apart. Repairs load SS and FF together, where setup
+# binds at the first and hold at the second.
+proc read_timing {corners} {
+  set ::corners [string tolower $corners]
+  define_corners {*}$::corners
+  foreach corner $corners {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
   }
   source $::kit/setRC.tcl
   foreach {layer resistance} $::power_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
+  apply_tool_settings tool_timing_settings
   set_dont_use $::env(DONT_USE)
 }
 
@@ -71,14 +82,35 @@ proc read_constraints {sdc} {
 }
 
 # The flow leaves the scan enable free, so that the shift paths get hold repair with the rest.
+# Ports whose hold check the functional mode waives but the shift mode keeps get it back.
+# Behind the tree the port budgets follow the mean clock arrival, which the constraints find
+# once ::clock_tree_built is set.
 proc read_flow_constraints {} {
   read_constraints $::sdc_func
   unset_case_analysis [get_ports scan_en]
+  if {[llength $::shift_hold_ports]} {
+    unset_path_exceptions -hold -from [get_ports $::shift_hold_ports]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_stage {stage corner} {
+# stages after the clock tree
+set tree_stages {clock groute route eco final}
+
+# settings that only the layout tool in use knows, from its hook file
+proc apply_tool_settings {hook} {
+  if {[info commands $hook] ne ""} {
+    $hook
+  }
+}
+
+proc load_stage {stage corners} {
   read_db $::build/$stage.odb
-  read_timing $corner
+  apply_tool_settings tool_settings
+  read_timing $corners
+  set ::clock_tree_built [expr {$stage in $::tree_stages}]
 }
 
 proc save_stage {stage} {
@@ -89,4 +121,12 @@ proc save_stage {stage} {
 
 proc report_to {name script} {
   tee -file $::build/reports/$name -quiet [list uplevel #0 $script]
+}
+
+# The database and DEF are written before this, since extraction drops the router's patches.
+# ASAP7 has one set of extraction rules, which serves every corner.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules {*}[tool_options extract_parasitics]
+  write_spef $spef
+  read_spef $spef
 }

@@ -6,6 +6,7 @@ read_physical
 read_timing SS
 read_verilog $::env(NETLIST)
 link_design $top
+apply_tool_settings tool_settings
 read_constraints $sdc_func
 
 source flow/$block/floorplan.tcl
@@ -19,6 +20,9 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
 source flow/$block/grid.tcl
 
 place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance 2 -min_distance_in_tracks {*}$pin_edges
+
+source flow/lib/scan_swap.tcl
+global_connect
 
 check_macros
 check_supplies

@@ -5,6 +5,11 @@ load_stage floorplan SS
 read_flow_constraints
 
 global_placement -timing_driven -density $place_density {*}$place_options
+set scan_chain_report $build/reports/scan_chains.rpt
+source flow/lib/scan_stitch.tcl
+
+# sign-off wants a buffer between every switching port and the logic
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,8 +1,14 @@
-# slow corner, ideal clocks, wires estimated from the placement
+# worst over the corners loaded, then each corner by path group
 report_to ${stage}_timing.rpt {
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach corner $::corners {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1
@@ -11,11 +17,11 @@ report_to ${stage}_endpoints.rpt {
   report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
 }
 
-# cells by threshold voltage, macros and physical cells aside
+# cells by threshold voltage, macros, taps and filler aside
 set counts [dict create LVT 0 SLVT 0 other 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   switch -glob -- [$master getName] {
     *_ASAP7_75t_L { dict incr counts LVT }
     *_ASAP7_75t_SL { dict incr counts SLVT }

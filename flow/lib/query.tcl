@@ -1,0 +1,2 @@
+source flow/lib/common.tcl
+source $::env(QUERY_SCRIPT)

@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+bucket-01,hagg_bucket,route,106.0,0,8.8,0,12,8944,143fe0e,macros abutting: M4 obstruction spacing between neighbours
+bucket-02,hagg_bucket,final,135.9,0,8.2,0,0,8988,143fe0e,macro_gap 0.24 um; sign-off slack pass; electrical fails port_buffers on 5 inputs
+bucket-03,hagg_bucket,final,138.8,0,8.5,0,0,8988,143fe0e,buffer_ports; sign-off slack and electrical pass; full run passes every layout and timing check
+top-01,hagg,groute,,,,158325,,74473,143fe0e,crosstalk cures added 43289 buffers; GRT-0232
+top-02,hagg,route,,,,,217478,74473,143fe0e,noise_cures 0; strip 48 um; GRT-9012 13% of die over capacity
+top-03,hagg,route,-64.7,-315.4,5.4,,1945,88576,143fe0e,strip 72 um; critical_nets_percentage 0; markers at spill banks and M8/M9 straps
+top-04,hagg,route,11.8,0,6.9,0,87773,88576,143fe0e,banks off the M5 grid; M8/M9 spacing 1.0; cells crowd the top of the strip
+top-05,hagg,groute,-284.0,-829.1,7.4,24726,,88576,143fe0e,layer adjustment 0.3 and density 0.35; rejected at global route
+top-06,hagg,final,83.4,0,-40.2,0,0,88576,143fe0e,routability-driven placement at density 0.30; sign-off removal/shift misses on cfg_rst_n
+top-07,hagg,final,67.5,0,10.2,0,0,88576,d6b6a91,reset ports keep their hold check in the flow; sign-off slack electrical clocks pass
+bucket-04,hagg_bucket,final,138.8,0,8.5,0,0,8988,ad06e9d,committed sign-off configuration; every check passes and the figures are recorded
+top-08,hagg,route,,,,0,172,88576,24bedb5,new top RTL; markers beside the M5 strap vias after one start; one round of rip-up and reroute of 170 nets leaves 0
+top-09,hagg,final,60.4,0,6.1,0,0,88576,ad06e9d,ECO mends 3 slew misses; func passes; shift fails on core_rst_n into the cfg domain (tester delay 2000 ps against the 943 ps crossing bound)
