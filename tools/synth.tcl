@@ -19,6 +19,9 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     lappend parameters -parameter $parameter
   }
 }
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_HIERARCHY)
+}
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   foreach module $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $module }
@@ -34,7 +37,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
 write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
