@@ -92,7 +92,7 @@ $(TOP)/synth/hagg.stamp: $(TOP_RTL) constraints/hagg_func.sdc constraints/margin
     $(KIT_STAMP) $(BUCKET_LIB_SS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
 $(TOP)/synth/hagg.v: $(TOP)/synth/hagg.stamp
-	@$(call synthesize,hagg,$(TOP_RTL),constraints/hagg_func.sdc,SYNTH_BLOCK_LIBS=$(BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket)
+	@$(call synthesize,hagg,$(TOP_RTL),constraints/hagg_func.sdc,SYNTH_BLOCK_LIBS=$(BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather)
 
 # layout steps of a block, each from the database of the one before
 #   floorplan  size, macros, taps, grid, pins and scan flops

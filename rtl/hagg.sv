@@ -46,6 +46,9 @@ module hagg (
   logic [3:0]        sw_valid;
   logic [3:0][3:0]   sw_mask;
   logic [3:0][511:0] sw_data;
+  logic [3:0]        gather_valid;
+  logic [3:0][3:0]   gather_mask;
+  logic [3:0][511:0] gather_data;
   logic [3:0]        sw_done;
   logic [3:0]        st_ready;
   logic [3:0]        st_idle;
@@ -319,13 +322,34 @@ module hagg (
     .heat            (heat)
   );
 
+  // sweep bus gather
+  // The buses are ORed from west to east, one stage under each partition, so that only one
+  // 517-bit bus runs along the strip rather than four.
+  assign gather_valid[0] = sw_valid[0];
+  assign gather_mask[0]  = sw_mask[0];
+  assign gather_data[0]  = sw_data[0];
+
+  for (genvar partition = 1; partition < 4; partition++) begin : g_gather
+    hagg_sweep_gather u_gather (
+      .west_valid (gather_valid[partition-1]),
+      .west_mask  (gather_mask[partition-1]),
+      .west_data  (gather_data[partition-1]),
+      .sw_valid   (sw_valid[partition]),
+      .sw_mask    (sw_mask[partition]),
+      .sw_data    (sw_data[partition]),
+      .east_valid (gather_valid[partition]),
+      .east_mask  (gather_mask[partition]),
+      .east_data  (gather_data[partition])
+    );
+  end
+
   hagg_spill u_spill (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
-    .sw_valid     (sw_valid),
-    .sw_mask      (sw_mask),
-    .sw_data      (sw_data),
+    .gather_valid (gather_valid[3]),
+    .gather_mask  (gather_mask[3]),
+    .gather_data  (gather_data[3]),
     .reserve      (reserve),
     .space        (spill_space),
     .has_one      (spill_has_one),

@@ -2,9 +2,9 @@ module hagg_spill (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic [3:0]        sw_valid,
-  input  logic [3:0][3:0]   sw_mask,
-  input  logic [3:0][511:0] sw_data,
+  input  logic              gather_valid,
+  input  logic [3:0]        gather_mask,
+  input  logic [511:0]      gather_data,
   input  logic              reserve,
   output logic              space,
   output logic              has_one,
@@ -16,9 +16,6 @@ module hagg_spill (
   output logic              empty
 );
 
-  logic         gather_valid;
-  logic [3:0]   gather_mask;
-  logic [511:0] gather_data;
   logic         word_valid;
   logic [3:0]   word_mask;
   logic [511:0] word_data;
@@ -43,18 +40,6 @@ module hagg_spill (
   logic [3:0]   cleared;
   logic [3:0]   remaining;
   logic         advance;
-
-  // or gather of the four sweep buses
-  always_comb begin
-    gather_valid = 1'b0;
-    gather_mask  = '0;
-    gather_data  = '0;
-    for (int partition = 0; partition < 4; partition++) begin
-      gather_valid = gather_valid | sw_valid[partition];
-      gather_mask  = gather_mask | sw_mask[partition];
-      gather_data  = gather_data | sw_data[partition];
-    end
-  end
 
   // gather register
   hagg_clock_gate u_word_gate (

@@ -12,3 +12,7 @@ top-07,hagg,final,67.5,0,10.2,0,0,88576,d6b6a91,reset ports keep their hold chec
 bucket-04,hagg_bucket,final,138.8,0,8.5,0,0,8988,ad06e9d,committed sign-off configuration; every check passes and the figures are recorded
 top-08,hagg,route,,,,0,172,88576,24bedb5,new top RTL; markers beside the M5 strap vias after one start; one round of rip-up and reroute of 170 nets leaves 0
 top-09,hagg,final,60.4,0,6.1,0,0,88576,ad06e9d,ECO mends 3 slew misses; func passes; shift fails on core_rst_n into the cfg domain (tester delay 2000 ps against the 943 ps crossing bound)
+gather-01,hagg,groute,66.0,0,8.5,0,,,ad06e9d+gather,sweep buses ORed eastward in kept stages; strip 72 um; no congestion report (top-07 had 3305 tracks over 115%)
+gather-02,hagg,groute,21.3,0,8.7,0,,,ad06e9d+gather,strip 48 um; no congestion
+gather-03,hagg,groute,,,,GRT-0116,,,ad06e9d+gather,strip 40 um; global route ends congested; rejected
+gather-04,hagg,final,59.9,0,5.5,0,0,,ad06e9d+gather,strip 48 um; routed with 0 markers; flow's own extracted timing

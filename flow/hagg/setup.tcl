@@ -16,7 +16,7 @@ set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # floorplan
 set channel 10.0
-set strip_height 72.0
+set strip_height 48.0
 set output_stage_width 30.0
 set spill_channel 8.0
 set core_margin 0.54
