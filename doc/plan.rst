@@ -321,6 +321,8 @@ The strip's height is set by the east-west wires at its worst cuts, east of the 
 
 Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. With channels of 10 um the row is 450 um long, and the strip runs about 110 um further east under the notch for the spill buffer and output stage, so the first estimate of the outline is about 560 x 165 um (10 + 115 + 40 um high). The strip's cell utilization is low (about 10%), since wires and not cells set its height.
 
+The layout confirmed the wire count but not the share of free tracks. A 40 um strip left global routing congested, and the strip is 48 um high, the lowest that routed without congestion (runs, Sweep bus gather and strip height). The partitions' height is set by their two macro rows, so the outline is about 594 x 149 um.
+
 Top routing is M1 to M7, with M7 alone over the partitions. M8 and M9 carry power only. The grid has M1 rails in the strip, M7 straps down to the partitions' M6 supply pins, and an M8/M9 mesh.
 
 Power and IR drop
