@@ -9,7 +9,7 @@ package hagg_tests_pkg;
   import hagg_sink_pkg::*;
   import hagg_host_pkg::*;
 
-  typedef enum int {FEED_UNIFORM, FEED_POOL, FEED_FULL_SETS} feed_t;
+  typedef enum int {FEED_UNIFORM, FEED_POOL, FEED_FULL_SETS, FEED_PARTITION, FEED_BALANCED} feed_t;
 
   class hagg_tests;
 
@@ -47,6 +47,16 @@ package hagg_tests_pkg;
     int          hot_keys;
     int          two_lane_percent;
     int          new_key_percent;
+    int          feed_partition;
+    bit          balanced_upper;
+
+    // output beats by source while watching, the spill buffer as source 4
+    bit          watching;
+    longint      out_beats;
+    int          swept_partition;
+    bit          stored_keys [logic [63:0]];
+    longint      watched_beat [$];
+    int          watched_source [$];
 
     function new(virtual hagg_tb_if vif, string test, string case_names);
       this.vif = vif;
@@ -60,6 +70,11 @@ package hagg_tests_pkg;
       hot_keys = 0;
       two_lane_percent = 100;
       new_key_percent = 50;
+      feed_partition = 0;
+      balanced_upper = 0;
+      watching = 0;
+      out_beats = 0;
+      swept_partition = -1;
       core_reset_edges = 0;
       cycles_since_release = 0;
       clearing = 0;
@@ -82,6 +97,7 @@ package hagg_tests_pkg;
       host.run();
       fork
         watch_core();
+        watch_output();
         watchdog();
       join_none
 
@@ -131,6 +147,25 @@ package hagg_tests_pkg;
         end
       end
     endtask
+
+    task watch_output();
+      forever begin
+        @(posedge vif.core_clk);
+        if (watching && vif.core_rst_n && sink.valid_sample[0] && vif.out_ready) begin
+          out_beats++;
+          note_source(entry_t'(sink.entry0_sample));
+          if (sink.valid_sample[1]) begin
+            note_source(entry_t'(sink.entry1_sample));
+          end
+        end
+      end
+    endtask
+
+    function void note_source(entry_t entry);
+      int partition = key_partition(entry.key);
+      watched_beat.push_back(out_beats);
+      watched_source.push_back((partition == swept_partition && stored_keys.exists(entry.key)) ? 4 : partition);
+    endfunction
 
     task watchdog();
       #1.0;
@@ -349,8 +384,14 @@ package hagg_tests_pkg;
         case (kind)
           FEED_POOL: keys[lane] = pool_key();
           FEED_FULL_SETS: keys[lane] = full_sets_key();
+          FEED_PARTITION: keys[lane] = make_key(feed_partition, $urandom_range(SETS - 1), random_upper());
+          FEED_BALANCED: keys[lane] = make_key(2 * balanced_upper + lane, $urandom_range(SETS - 1), random_upper());
           default: keys[lane] = random_key();
         endcase
+      end
+      if (kind == FEED_BALANCED) begin
+        balanced_upper = !balanced_upper;
+        two = 1;
       end
       if (two) begin
         return two_lanes(keys[0], $urandom, keys[1], $urandom);
@@ -434,24 +475,28 @@ package hagg_tests_pkg;
 
     // a flush ends only after its last entry has left, so a STATUS read that shows it ended must
     // find every entry already counted
-    task flush(string where, bit hold_output = 0);
+    task flush(string where, int hold_cycles = 0);
       logic [31:0] status;
       ready_mode_t mode = sink.mode;
       bit          known = all_exact() && sweeps_expected >= 0;
       int          polls = 0;
+      longint      held_from;
 
-      if (hold_output) begin
+      if (hold_cycles > 0) begin
         sink.mode = READY_LOW;
       end
       board.start_flush();
       host.write(REG_CTRL, ctrl_value | 32'h2);
       close_until_drained();
 
-      if (hold_output && !flush_drained) begin
-        repeat (2) begin
+      // STATUS polled while out_ready is held low
+      if (hold_cycles > 0 && !flush_drained) begin
+        held_from = cycle;
+        while (cycle - held_from < hold_cycles) begin
           core_cycles($urandom_range(120, 40));
           host.read(REG_STATUS, status);
-          check(status[1] == 1, "flush", $sformatf("%s: STATUS.flush_busy fell with out_ready held low", where));
+          check(status[1] == 1, "flush", $sformatf("%s: STATUS.flush_busy fell with out_ready held low %0d cycles",
+                                                   where, cycle - held_from));
         end
         sink.mode = mode;
       end
@@ -581,6 +626,7 @@ package hagg_tests_pkg;
       sink.mode = READY_RANDOM;
       sink.ready_percent = 70;
       source.idle_percent = 0;
+      case_new_key_twice();
 
       // same key back to back in one partition
       first = make_key(1, 17, random_upper());
@@ -685,6 +731,151 @@ package hagg_tests_pkg;
       end_test("hazards", "after the sum overflows");
     endtask
 
+    function int count_key(ref entry_t log [$], input logic [63:0] key);
+      int total = 0;
+      foreach (log[index]) begin
+        total += log[index].key == key;
+      end
+      return total;
+    endfunction
+
+    function bit logged(ref entry_t log [$], input entry_t entry);
+      foreach (log[index]) begin
+        if (log[index] == entry) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // model case: new key twice back to back
+    task case_new_key_twice();
+      string       name = "model case: new key twice back to back";
+      logic [63:0] twice;
+      logic [31:0] values [2];
+      logic [63:0] keys [5];
+      logic [31:0] last_values [2];
+      entry_t      pair;
+      entry_t      refused;
+
+      board.start_log();
+      twice = make_key(1, 140, random_upper());
+      values[0] = $urandom;
+      values[1] = $urandom;
+      source.push(two_lanes(twice, values[0], twice, values[1]));
+      for (int index = 0; index < 5; index++) begin
+        keys[index] = make_key(1, 141, random_upper());
+      end
+      for (int index = 0; index < 3; index++) begin
+        source.push(one_lane(keys[index], $urandom));
+      end
+      last_values[0] = $urandom;
+      last_values[1] = $urandom;
+      source.push(two_lanes(keys[3], last_values[0], keys[4], last_values[1]));
+      source.wait_empty();
+      core_cycles(400);
+
+      pair = make_entry(2, longint'($signed(values[0])) + longint'($signed(values[1])), twice);
+      refused = make_entry(1, longint'($signed(last_values[1])), keys[4]);
+      host.expect_value(REG_FILL0 + 1, 5, name, "one way for the pair and four for the filled set");
+      check(board.received_log[1].size() == 1 && board.received_log[1][0] == refused, name,
+            $sformatf("%0d partials of partition 1 before the flush, expected only %s", board.received_log[1].size(),
+                      entry_text(refused)));
+
+      settle();
+      flush(name);
+      check(count_key(board.received_log[1], twice) == 1 && logged(board.received_log[1], pair), name,
+            $sformatf("the pair key left %0d times, expected once as %s", count_key(board.received_log[1], twice),
+                      entry_text(pair)));
+      check(count_key(board.received_log[1], keys[3]) == 1
+            && logged(board.received_log[1], make_entry(1, longint'($signed(last_values[0])), keys[3])), name,
+            "the first of the two new keys did not take the last free way");
+      check(count_key(board.received_log[1], keys[4]) == 1, name, "the second of the two new keys left more than once");
+      board.logging = 0;
+    endtask
+
+    // under the balanced stream every full partition makes a partial every other cycle, which is all
+    // that the merge can take, so the spill buffer of the sweep gets its turns from the round robin alone
+    task merge_fairness();
+      string  name = "merge fairness";
+      int     victim = 0;
+      int     swept = 0;
+      int     waited = 0;
+      longint first = -1;
+      longint last = -1;
+      longint previous;
+      longint widest;
+
+      for (int partition = 1; partition < 4; partition++) begin
+        if (board.tables[partition].heat() < board.tables[victim].heat()) begin
+          victim = partition;
+        end
+      end
+      stored_keys.delete();
+      foreach (pool[index]) begin
+        stored_keys[pool[index]] = 1;
+      end
+      swept_partition = victim;
+      watched_beat.delete();
+      watched_source.delete();
+      board.forget(victim);
+
+      // the stream runs until the last swept entry has left
+      start_feed(FEED_BALANCED);
+      core_cycles(200);
+      watching = 1;
+      write_watermark(SETS * WAYS);
+      write_watermark(0);
+      do begin
+        core_cycles(20);
+        waited += 20;
+        swept = 0;
+        foreach (watched_source[index]) begin
+          swept += watched_source[index] == 4;
+        end
+      end while (swept < SETS * WAYS && waited < 8000);
+      watching = 0;
+      stop_feed();
+      wait_sweeps(1, name);
+      settle();
+      sweeps_expected = 1;
+      last_swept = victim;
+
+      check(swept == SETS * WAYS, name, $sformatf("%0d swept entries of partition %0d left under the stream, expected %0d",
+                                                  swept, victim, SETS * WAYS));
+      foreach (watched_source[index]) begin
+        if (watched_source[index] == 4) begin
+          first = (first < 0) ? watched_beat[index] : first;
+          last = watched_beat[index];
+        end
+      end
+      if (first < 0) begin
+        return;
+      end
+
+      // widest gap between the first and last swept entry, without the swept partition, whose
+      // tuples take free ways once its clear pass is over
+      for (int source_index = 0; source_index < 5; source_index++) begin
+        if (source_index == victim) begin
+          continue;
+        end
+        previous = first;
+        widest = 0;
+        foreach (watched_source[index]) begin
+          if (watched_source[index] == source_index && watched_beat[index] >= first && watched_beat[index] <= last) begin
+            widest = (watched_beat[index] - previous > widest) ? watched_beat[index] - previous : widest;
+            previous = watched_beat[index];
+          end
+        end
+        widest = (last - previous > widest) ? last - previous : widest;
+        $display("merge fairness: source %0d waited at most %0d output beats, over beats %0d to %0d", source_index,
+                 widest, first, last);
+        check(widest <= 16, name, $sformatf("%s waited %0d output beats for a turn",
+                                            source_index == 4 ? "the spill buffer" : $sformatf("partition %0d", source_index),
+                                            widest));
+      end
+    endtask
+
     task test_stalls();
       begin_test(43000);
       sink.mode = READY_HIGH;
@@ -719,6 +910,8 @@ package hagg_tests_pkg;
       source.wait_empty();
       source.idle_percent = 0;
       sink.mode = READY_HIGH;
+      settle();
+      merge_fairness();
       end_test("stalls", "after the stalls");
       pass("review: long out_ready stalls on full tables");
     endtask
@@ -757,7 +950,7 @@ package hagg_tests_pkg;
       logic [63:0] hot [$];
       int          base;
 
-      begin_test(43000);
+      begin_test(60000);
       sink.mode = READY_RANDOM;
       sink.ready_percent = 80;
 
@@ -848,7 +1041,205 @@ package hagg_tests_pkg;
       host.expect_value(REG_FILL0 + 1, 0, "sweep", "interval sweep");
       board.resync_empty(1);
       check_registers("after the interval case", 1);
+
+      case_allocation_after_sweep();
+      check_registers("after the allocation case", 1);
+      case_full_set_at_sweep_start();
+      check_registers("after the set-full case", 1);
+      case_rearm_under_load();
       final_check("watermark");
+    endtask
+
+    task read_sweeps(output int count);
+      logic [31:0] data;
+      host.read(REG_SWEEPS, data);
+      count = data;
+    endtask
+
+    // returns once SWEEPS has reached the count, without waiting for the sweep to end
+    task wait_sweep_start(int count, string family, string where);
+      logic [31:0] data;
+      int polls = 0;
+      do begin
+        host.read(REG_SWEEPS, data);
+        polls++;
+        if (polls == 300) begin
+          fail(family, $sformatf("%s: SWEEPS stayed at %0d, expected %0d", where, data, count));
+          return;
+        end
+      end while (data < count);
+    endtask
+
+    // the partition is known empty once its sweep has ended with no tuple of it in flight
+    task end_watermark_sweep(int partition, int sweeps, string name);
+      wait_sweeps(sweeps, name);
+      settle();
+      write_watermark(0);
+      sweeps_expected = sweeps;
+      last_swept = partition;
+      host.expect_value(REG_FILL0 + 8'(partition), 0, name, "after the sweep");
+      board.resync_empty(partition);
+    endtask
+
+    // model case: allocation after a sweep
+    task case_allocation_after_sweep();
+      string       name = "model case: allocation after a sweep";
+      int          base;
+      logic [63:0] swept_key;
+      logic [63:0] keys [5];
+      logic [31:0] values [5];
+
+      flush("before the allocation case");
+      read_sweeps(base);
+      write_watermark(16);
+      fill_partition(2, 15);
+      settle();
+      board.forget(2);
+      board.start_log();
+      swept_key = make_key(2, 200, random_upper());
+      source.push(one_lane(swept_key, $urandom));
+      end_watermark_sweep(2, base + 1, name);
+
+      // first tuple of the partition after the sweep
+      for (int index = 0; index < 5; index++) begin
+        keys[index] = make_key(2, 200, random_upper());
+        values[index] = $urandom;
+      end
+      source.push(one_lane(keys[0], values[0]));
+      settle();
+      host.expect_value(REG_FILL0 + 2, 1, name, "first new key after the sweep");
+      for (int index = 1; index < 5; index++) begin
+        source.push(one_lane(keys[index], values[index]));
+      end
+      settle();
+      host.expect_value(REG_FILL0 + 2, 4, name, "swept set filled again");
+      check(logged(board.received_log[2], make_entry(1, longint'($signed(values[4])), keys[4])), name,
+            "the fifth new key of the swept set did not leave as a set-full partial");
+
+      flush(name);
+      check(count_key(board.received_log[2], swept_key) == 1, name,
+            $sformatf("the swept key %h left %0d times", swept_key, count_key(board.received_log[2], swept_key)));
+      for (int index = 0; index < 5; index++) begin
+        check(count_key(board.received_log[2], keys[index]) == 1
+              && logged(board.received_log[2], make_entry(1, longint'($signed(values[index])), keys[index])), name,
+              $sformatf("new key %0d of the swept set left %0d times, expected once with count 1", index,
+                        count_key(board.received_log[2], keys[index])));
+      end
+      board.logging = 0;
+    endtask
+
+    // model case: set-full partial as a sweep starts
+    // new keys of a full set follow the tuple that reaches the watermark, so the last table read
+    // before the sweep start makes a set-full partial and the next tuple bypasses
+    task case_full_set_at_sweep_start();
+      string       name = "model case: set-full partial as a sweep starts";
+      int          base;
+      logic [63:0] key;
+      bit          stored [logic [63:0]];
+      entry_t      stream [$];
+      entry_t      entry;
+      int          matched;
+      int          swept;
+      bit          reported;
+
+      for (int round = 0; round < 2; round++) begin
+        read_sweeps(base);
+        stored.delete();
+        stream.delete();
+        for (int index = 0; index < 11; index++) begin
+          key = make_key(3, (index < WAYS) ? 77 : 74 + index, random_upper());
+          stored[key] = 1;
+          source.push(one_lane(key, $urandom));
+        end
+        settle();
+        write_watermark(12);
+        board.forget(3);
+        board.start_log();
+
+        source.idle_percent = round * 30;
+        key = make_key(3, 90, random_upper());
+        stored[key] = 1;
+        source.push(one_lane(key, $urandom));
+        for (int index = 0; index < 40; index += 2) begin
+          beat_t beat = two_lanes(make_key(3, 77, random_upper()), $urandom, make_key(3, 77, random_upper()), $urandom);
+          beat.lanes = 2 - round;
+          for (int lane = 0; lane < beat.lanes; lane++) begin
+            stream.push_back(make_entry(1, longint'($signed(beat.value[lane])), beat.key[lane]));
+          end
+          source.push(beat);
+        end
+        end_watermark_sweep(3, base + 1, name);
+        source.idle_percent = 0;
+
+        // swept entries aside, partition 3 gives one partial per tuple of the stream, in its order
+        matched = 0;
+        swept = 0;
+        reported = 0;
+        foreach (board.received_log[3][index]) begin
+          entry = board.received_log[3][index];
+          if (stored.exists(entry.key)) begin
+            swept++;
+          end else if (matched < stream.size() && entry == stream[matched]) begin
+            matched++;
+          end else if (!reported) begin
+            fail(name, $sformatf("round %0d: partition 3 gave %s where the stream expects %s", round, entry_text(entry),
+                                 matched < stream.size() ? entry_text(stream[matched]) : "none"));
+            reported = 1;
+          end
+        end
+        check(matched == stream.size() && swept == stored.size(), name,
+              $sformatf("round %0d: %0d of %0d stream partials and %0d of %0d swept entries left", round, matched,
+                        stream.size(), swept, stored.size()));
+        board.logging = 0;
+      end
+    endtask
+
+    // model case: re-arm after a sweep under load
+    // out_ready stalls hold the bypass back, so tuples of the swept partition wait in the landing
+    // queue at sw_done and some are written to the table right behind it
+    task case_rearm_under_load();
+      string       name = "model case: re-arm after a sweep under load";
+      logic [31:0] data;
+      int          base;
+      int          waited;
+
+      flush("before the re-arm case");
+      write_watermark(40);
+      board.forget(1);
+      sweeps_expected = -1;
+      last_swept = -1;
+      feed_partition = 1;
+      two_lane_percent = 50;
+      for (int round = 0; round < 3; round++) begin
+        sink.mode = (round == 1) ? READY_RANDOM : READY_STALLS;
+        sink.ready_percent = 30;
+        read_sweeps(base);
+        start_feed(FEED_PARTITION);
+        wait_sweep_start(base + 1, name, $sformatf("round %0d, first sweep", round));
+        core_cycles(round * 400 + $urandom_range(100));
+        flush(name);
+
+        host.read(REG_STATUS, data);
+        check(data[1] == 0, name, $sformatf("round %0d: STATUS reads 0x%08h after the flush", round, data));
+        waited = 0;
+        while (vif.in_ready !== 1'b1 && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        check(vif.in_ready === 1'b1, name, $sformatf("round %0d: in_ready stayed low after the flush", round));
+
+        // partition 1 fills again from the stream
+        read_sweeps(base);
+        wait_sweep_start(base + 1, name, $sformatf("round %0d, sweep after the flush", round));
+        host.read(REG_STATUS, data);
+        check(data[5:4] == 2'd1, name, $sformatf("round %0d: STATUS reads 0x%08h after the later sweep", round, data));
+        stop_feed();
+        settle();
+      end
+      sink.mode = READY_RANDOM;
+      sink.ready_percent = 80;
+      two_lane_percent = 100;
+      write_watermark(0);
     endtask
 
     function logic [31:0] reset_value(logic [7:0] addr);
@@ -893,12 +1284,91 @@ package hagg_tests_pkg;
       write_ctrl(1);
     endtask
 
+    // model case: flush against queued tuples
+    // both lanes go to partition 0, which reads a tuple every other cycle, so its FIFO and link are
+    // full when the flush is written
+    task case_flush_against_queue();
+      string  name = "model case: flush against queued tuples";
+      bit     backed_up;
+      longint requested;
+      int     lead;
+      int     offered = 0;
+
+      feed_partition = 0;
+      two_lane_percent = 100;
+      source.idle_percent = 0;
+      sink.mode = READY_HIGH;
+      repeat (300) begin
+        source.push(make_beat(FEED_PARTITION));
+      end
+      core_cycles(60);
+      backed_up = source.holding && vif.in_ready === 1'b0;
+      flush(name);
+      check(backed_up, name, "the input was not backed up when the flush was written");
+      check(flush_drained, name, "STATUS.flush_busy fell before every accepted tuple had left");
+      source.drop_queue();
+      settle();
+
+      // in_ready fall after the request, in a flush with nothing to do
+      fork
+        flush(name);
+        begin
+          wait (vif.reg_req === 1'b1);
+          requested = cycle;
+          wait (vif.in_ready === 1'b0);
+          lead = cycle - requested;
+        end
+      join
+
+      // a single tuple taken just before in_ready falls is still on its way to an idle partition
+      // when the flush looks for work, with every table empty. it is offered only while in_ready is
+      // high, because a waiting one would be taken after this short flush and before the write ends.
+      two_lane_percent = 0;
+      for (int round = 0; round < 8; round++) begin
+        fork
+          flush(name);
+          begin
+            wait (vif.reg_req === 1'b1);
+            core_cycles(lead - 1 - round % 4);
+            #(core_period * 0.1);
+            if (vif.in_ready === 1'b1) begin
+              source.push(one_lane(make_key(round % 4, $urandom_range(SETS - 1), random_upper()), $urandom));
+              offered++;
+            end
+          end
+        join
+        check(flush_drained, name, $sformatf("round %0d: STATUS.flush_busy fell before the last tuple had left", round));
+        settle();
+      end
+      check(offered > 0, name, "in_ready fell before every single tuple could be offered");
+      two_lane_percent = 70;
+      check_registers("after the flush against queued tuples", 1);
+    endtask
+
+    // three entries fit the port and skid registers of the output stage, three hundred also wait in
+    // the spill buffer
+    task flush_held_at_output();
+      source.push(one_lane(make_key(0, 30, random_upper()), $urandom));
+      source.push(two_lanes(make_key(2, 31, random_upper()), $urandom, make_key(2, 31, random_upper()), $urandom));
+      settle();
+      flush("flush with its entries in the output stage", 2500);
+      settle();
+      check_registers("after the flush held at the output stage", 1);
+
+      fill_partition(1, 150);
+      fill_partition(3, 150, 60);
+      settle();
+      flush("flush with entries in the spill buffer", 2000);
+      settle();
+      check_registers("after the flush held at the spill buffer", 1);
+    endtask
+
     task test_registers();
       logic [31:0] data;
       logic [7:0]  addr;
       logic [31:0] patterns [5];
 
-      set_watchdog(64000);
+      set_watchdog(80000);
       power_up();
 
       // read during the clear pass
@@ -979,7 +1449,7 @@ package hagg_tests_pkg;
       core_cycles(300);
 
       // flush with tuples in flight
-      flush("flush with tuples in flight", 1);
+      flush("flush with tuples in flight", 200);
       check(board.tuples > 0, "flush", "no tuple was taken before the flush");
       core_cycles(200);
       stop_feed();
@@ -995,6 +1465,9 @@ package hagg_tests_pkg;
       flush("second flush while busy");
       settle();
       check_registers("after two flushes", 1);
+
+      flush_held_at_output();
+      case_flush_against_queue();
 
       // flush during a sweep
       board.forget_all();
