@@ -133,9 +133,12 @@ def write_models(path, kind, kit=None):
     return Path(path)
 
 
-def clock_gate_models(path):
-    """The clock gate alone, for RTL runs."""
+def clock_gate_models(path, kit=None):
+    """The kit cells that the RTL instantiates, for RTL runs: the clock gate, and the plain
+    gates that the reset bypass uses."""
     Path(path).parent.mkdir(parents=True, exist_ok=True)
+    gates = Path(path).with_name("rtl_gates.v")
+    write_models(gates, "two_state", kit)
     text = "".join(CLOCK_GATE.format(size=size, vt=vt) for vt in FLAVOURS for size in CLOCK_GATE_SIZES)
-    Path(path).write_text(text)
+    Path(path).write_text(text + gates.read_text().replace("`timescale 1ns/1ps\n", "", 1))
     return Path(path)
