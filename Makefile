@@ -229,3 +229,22 @@ FORCE:
 
 # model checks of the insert pipeline and the sweep messages (outside CI)
 include model/murphi/model.mk
+
+# continuous integration: model and cases, the bench with coverage and mutants at both levels,
+# the partition through global placement with its floorplan, scan and equivalence checks, and
+# each level's constraints held to the limits before routing
+CI_OUT := $(BUILD)/ci/signoff
+ci: ci-place
+	python3 -m pytest -q tests
+	python3 model/gen_cases.py --check
+	scripts/xprop_check
+	signoff run signoff/hagg_bucket.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/hagg_bucket
+	signoff run signoff/hagg.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/hagg
+	signoff run signoff/hagg_bucket.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket.early
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-top-netlist
+	signoff run signoff/hagg.toml --early $(BUILD)/ci/hagg/synth/hagg.v --out $(CI_OUT)/hagg.early
+
+# the top with the partition as a bare box, whose views CI does not build
+.PHONY: ci ci-top-netlist
+ci-top-netlist: $(KIT_STAMP)
+	@$(call synthesize,hagg,$(TOP_RTL),constraints/hagg_func.sdc,SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather)
