@@ -26,12 +26,12 @@ Each fault below was found by working a concrete case through the plan before de
      - Enable, watermark and interval are written, then ``core_rst_n`` pulses alone. A core copy returns to its defaults while reads still show the written values, so the host never rewrites them.
      - serious
      - Configuration and counters exist once, in ``core_clk``. Writes cross in, and reads return through the holding register.
-     - ``+test=resets`` variants with a reset of each domain alone, ``+test=regs``
+     - ``+test=resets`` with a reset of each domain alone, ``+test=registers``
    * - 4
      - The core loads the read holding register and raises the acknowledge, and ``core_rst_n`` falls just before the ``cfg_clk`` capture. The reset clears the register, and the read returns zeros or a mix.
      - serious
      - The holding register has no reset and is sampled only after the synchronized acknowledge.
-     - ``+test=resets`` with a core reset in each cycle of a register read
+     - ``+test=reset_transfers``, a core reset in each cycle of a register read
    * - 5
      - Ways 0 to 2 are valid. New key A reads at r and allocates way 3, written at r+3. New key B of the same set reads at r+2, still sees way 3 free and overwrites A, or a hit by B writes back a valid word without A.
      - serious
@@ -66,12 +66,12 @@ Each fault below was found by working a concrete case through the plan before de
      - A flush tests the fills while accepted tuples are still in ingress, FIFOs, links or landing queues. They land after their partition was swept and stay in the table, and nothing tells the host when the flush has ended.
      - serious
      - On a flush ``in_ready`` is held low until ingress, FIFOs, links, landing queues and pipelines are empty. Only then are the fills tested and the partitions swept. ``STATUS.flush_busy`` clears when the last flushed entry has been transferred.
-     - ``+test=cases`` (every case ends with a flush and checks the key totals), ``+test=sweep``, ``make model`` (sweep and credit messages)
+     - ``+test=cases`` (every case ends with a flush and checks the key totals), ``+test=registers`` (flush against queued tuples), ``make model`` (sweep and credit messages)
    * - B
      - The reset synchronizer's output is asserted asynchronously and drives synchronous reset logic. Skew lets it reset the request flop of a register write while the address and data flops are not yet reset, and the write is corrupted.
      - serious
      - The address and data holding flops have no reset, so a reset that clears the request flop cannot change what the core samples, and the core runs a request only on the rising edge of its synchronized request. Two plain flops after each synchronizer hold the release, so that every flop leaves reset on one timed edge. The assertion passes at once, so that the ports close in the first edge of a reset, and the register port does not acknowledge a request during which the core was reset. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
-     - ``+test=resets`` variants at the minimum lengths in each cycle of a register transfer
+     - ``+test=resets`` at the minimum lengths and from a random start, ``+test=reset_transfers`` in each cycle of a register transfer
    * - C
      - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.
      - serious

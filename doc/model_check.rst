@@ -215,18 +215,24 @@ Each counterexample and each decision that a variant guards is a directed case f
    * - Case
      - Stimulus
      - Expected
+     - Bench run
    * - Re-arm after a sweep under load
      - A watermark sweep of a partition that keeps receiving tuples while ``out_ready`` is held low in stretches, so that its tuples wait in the landing queue until ``sw_done``, then a flush
      - The flush ends, and a later watermark sweep of the same partition starts
+     - ``+test=watermark``, summary ``model case: re-arm after a sweep under load``
    * - New key twice back to back
      - Two tuples of one new key in one beat, then two new keys in a set with one free way
      - One entry with count 2, and the second new key leaves as a partial
+     - ``+test=hazards``, summary ``model case: new key twice back to back``
    * - Set-full partial as a sweep starts
      - A new key of a full set is read in the cycle before ``sw_start``, with another tuple of the partition queued
      - The set-full partial leaves before the bypass partial
+     - ``+test=watermark``, summary ``model case: set-full partial as a sweep starts``
    * - Allocation after a sweep
      - A set is swept, and the next tuple of that set is a new key
      - The new key takes way 0, and no swept entry returns
+     - ``+test=watermark``, summary ``model case: allocation after a sweep``
    * - Flush against queued tuples
      - A flush written while tuples sit in the dispatch FIFOs and on the link
      - Every tuple is in the flushed sums and counts
+     - ``+test=registers``, summary ``model case: flush against queued tuples``

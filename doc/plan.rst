@@ -419,10 +419,14 @@ The self-checking top-level testbench is written from this specification and Int
      - Long ``out_ready`` stalls on full tables, and the insert latency after each stall.
    * - ``+test=watermark``
      - One partition at the watermark with all heats equal.
-   * - ``+test=resets`` and variants
-     - Each reset alone in mid-traffic, both together, at the minimum lengths, from a random start state, in each cycle of a register transfer, and an access in the first cycle after each reset ends.
-   * - ``+test=regs``
-     - Every register, with reads while counters count.
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic and both together, at the minimum lengths, and an access in the first cycle after each reset ends. A second run starts from a random state.
+   * - ``+test=reset_transfers``
+     - A core reset in each cycle of a register read and write, and a ``cfg_clk`` reset during a write and a read.
+   * - ``+test=registers``
+     - Every register, reads while counters count, and flushes against queued tuples and behind a stalled output.
+   * - ``+test=mixed``
+     - Random traffic with sweeps, register traffic and output stalls together.
    * - ``+test=cases``
      - The files of ``tests/cases`` against their expected partials and totals.
 
@@ -431,4 +435,13 @@ The partition carries an assertion that no counted tuple exceeds the insert late
 Model checking
 ~~~~~~~~~~~~~~
 
-The insert pipeline with its forwarding entry, and the sweep, bypass and credit messages between the top and a partition, are model-checked in Murphi. ``make model`` runs both models outside CI. Their findings, and what the models leave out, are recorded in this section.
+The insert pipeline with its forwarding entry, and the sweep, bypass and credit messages between the top and a partition, are model-checked in Murphi. ``make model`` runs both models outside CI. Their sizes, findings and the decisions they forced, what they leave out, and the bench case made from each counterexample are given in Model checking.
+
+Mutants
+~~~~~~~
+
+Sign-off draws mutants from the RTL and runs the bench on each. The last draw at the top caught 28 of 30 over all modules and 19 of 20 in control logic. Three survivors change nothing that the ports can show, so no bench test can catch them:
+
+* The register port's restart term stuck at 1 (``hagg_reg_port``). A request cut by a core reset is then dropped and taken again during the reset rather than after it. Every write is idempotent and the extra runs fall inside the clear pass, so the host sees the same values, only sooner.
+* The clock of one dispatch FIFO entry inverted (``hagg_clock_gate`` at ``u_input.u_dispatch``). The entry's data and enable come only from rising-edge registers, and a slot is written at least two edges after it was read, so the entry loads the same value half a cycle earlier.
+* The spill buffer's empty test stuck at 1 (``hagg_spill``). The flush also waits for the merge, which is busy whenever the spill buffer offers an entry, so the term is redundant at the ports.
