@@ -54,6 +54,26 @@ $(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/synth/$(1).v
 	@touch $$@
 endef
 
+# the same proof for the placed netlist, whose scan chains drive scan_out: $(1) block, $(2)
+# sources, $(3) clocks, $(4) further job lines
+define eqcheck_placed_rule
+equivalence-placed-$(1): $(BUILD)/$(1)/eqcheck_placed/pass
+$(BUILD)/$(1)/eqcheck_placed/pass: $(BUILD)/$(1)/place.v $(BUILD)/$(1)/eqcheck/pass tools/unscanned_netlist.py
+	@echo "eqcheck: $(1), placed"
+	@rm -rf $(BUILD)/$(1)/eqcheck_placed
+	@mkdir -p $(BUILD)/$(1)/eqcheck_placed/in
+	@gatesyn ref --top $(1) --lib "$(SS_LIBS) $(MACRO_LIBS) $($(1)_LIBS_SS)" $(2) --remove-port scan_out \
+	  -o $(BUILD)/$(1)/eqcheck_placed/in/ref.v > $(BUILD)/$(1)/logs/eqcheck_placed_ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/eqcheck_placed_ref.log; exit 1; }
+	@python3 tools/unscanned_netlist.py $(BUILD)/$(1)/place.v $(BUILD)/$(1)/eqcheck_placed/in/net.v $(1)
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck_placed/in/stages
+	@cp $(BUILD)/$(1)/eqcheck/job.yaml $(BUILD)/$(1)/eqcheck_placed/job.yaml
+	@cd $(realpath $(BUILD))/$(1)/eqcheck_placed && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
+	  || { tail -20 log.txt; exit 1; }
+	@grep -i "verdict" $(BUILD)/$(1)/eqcheck_placed/log.txt
+	@touch $$@
+endef
+
 SPACE := $(subst ,, )
 COMMA := ,
 EQCHECK_SECONDS := 1200
@@ -61,6 +81,7 @@ EQCHECK_SECONDS := 1200
 # the top keeps the partitions as boxes, and has two clocks, for which the control rule is
 # left out
 $(eval $(call eqcheck_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
+$(eval $(call eqcheck_placed_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
 $(eval $(call eqcheck_rule,hagg,$(TOP_RTL) --blackbox hagg_bucket,core_clk cfg_clk,"control_rule: off"))
 
 # flat timing of both levels, from the files of their sign-off runs
