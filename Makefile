@@ -217,7 +217,7 @@ signoff: handoff
 	$(call flat_timing)
 
 # continuous integration: the partition through placement, its checks, then equivalence
-ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket
+ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket equivalence-placed-hagg_bucket
 	python3 scripts/check_floorplan.py $(BUCKET)/place.def
 
 # a script of one's own in the layout environment of a block, such as
