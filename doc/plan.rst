@@ -445,3 +445,10 @@ Sign-off draws mutants from the RTL and runs the bench on each. The last draw at
 * The register port's restart term stuck at 1 (``hagg_reg_port``). A request cut by a core reset is then dropped and taken again during the reset rather than after it. Every write is idempotent and the extra runs fall inside the clear pass, so the host sees the same values, only sooner.
 * The clock of one dispatch FIFO entry inverted (``hagg_clock_gate`` at ``u_input.u_dispatch``). The entry's data and enable come only from rising-edge registers, and a slot is written at least two edges after it was read, so the entry loads the same value half a cycle earlier.
 * The spill buffer's empty test stuck at 1 (``hagg_spill``). The flush also waits for the merge, which is busy whenever the spill buffer offers an entry, so the term is redundant at the ports.
+
+The partition's own draw caught 28 of 30 and 17 of 20. Its five survivors are not visible at the top's ports either:
+
+* The partial queue's output register loading every cycle (its clock gate's test enable stuck at 1). ``pq_entry`` then differs only while ``pq_valid`` is low, and the top stores it only when ``pq_valid`` is high.
+* A push into a full landing queue. The feed sends with at most two tuples outstanding, so at most three of the six places are ever used.
+* The key macro written on every write-back (two mutants of the allocate term). A hit or an overflow restart writes back the key that its way already holds.
+* ``st_idle`` ignoring the partial on the output flop. The flush's drain check and its first sweep then come one cycle earlier, and the order of swept entries against partials is free.

@@ -353,6 +353,11 @@ package hagg_tests_pkg;
       read_count(where, REG_HITS, idle && board.counts_exact, board.hits, data);
       read_count(where, REG_ALLOCS, idle && board.counts_exact, board.allocs, data);
       read_count(where, REG_SWEEPS, idle && sweeps_expected >= 0, sweeps_expected, data);
+      check_tables(where, idle);
+    endtask
+
+    task check_tables(string where, bit idle);
+      logic [31:0] data;
       for (int partition = 0; partition < 4; partition++) begin
         read_count(where, REG_FILL0 + 8'(partition), idle && board.exact[partition], board.tables[partition].fill,
                    data);
@@ -708,6 +713,7 @@ package hagg_tests_pkg;
       source.idle_percent = 0;
       settle();
       check_registers("after the directed cases", 1);
+      case_hit_ages();
 
       // sum overflow, upwards in partitions 0 and 2 and downwards in 1 and 3, with partition 0 reaching
       // the largest sum and partition 1 the smallest exactly before they overflow
@@ -728,7 +734,63 @@ package hagg_tests_pkg;
       source.push(two_lanes(positive2, 32'h7fff_ffff, negative3, 32'h8000_0000));
       source.push(two_lanes(positive0, 32'h7fff_ffff, negative1, 32'h8000_0000));
       source.push(two_lanes(positive2, 32'h7fff_ffff, negative3, 32'h8000_0000));
+
+      // the last beats must be taken before end_test drops the queue
+      source.wait_empty();
       end_test("hazards", "after the sum overflows");
+    endtask
+
+    function int free_set(int partition, int first);
+      for (int index = 0; index < SETS; index++) begin
+        int set = (first + index) % SETS;
+        bit used = 0;
+        for (int way = 0; way < WAYS; way++) begin
+          used |= board.tables[partition].valid[set][way];
+        end
+        if (!used) begin
+          return set;
+        end
+      end
+      return -1;
+    endfunction
+
+    // one empty set per partition gets a key in every way. way 1 stops one hit short of the
+    // saturation, way 0 reaches it, and ways 2 and 3 pass it, way 3 last and back to back.
+    task case_hit_ages();
+      string       name = "hit-age saturation";
+      int          hits [WAYS] = '{127, 126, 128, 130};
+      int          set;
+      logic [63:0] keys [4][WAYS];
+      logic [63:0] order [$];
+
+      for (int partition = 0; partition < 4; partition++) begin
+        set = free_set(partition, 240);
+        check(set >= 0, name, $sformatf("partition %0d has no empty set", partition));
+        for (int way = 0; way < WAYS; way++) begin
+          keys[partition][way] = make_key(partition, set, random_upper());
+          order.push_back(keys[partition][way]);
+        end
+      end
+
+      // hits in rounds over the ways, lanes on different partitions
+      for (int round = 0; round < hits[3]; round++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          for (int partition = 0; partition < 4; partition++) begin
+            if (round < hits[way]) begin
+              order.push_back(keys[partition][way]);
+            end
+          end
+        end
+      end
+      for (int index = 0; index + 1 < order.size(); index += 2) begin
+        while (source.beats.size() > 16) begin
+          @(posedge vif.core_clk);
+        end
+        source.push(two_lanes(order[index], $urandom, order[index + 1], $urandom));
+      end
+
+      settle();
+      check_tables(name, 1);
     endtask
 
     function int count_key(ref entry_t log [$], input logic [63:0] key);
