@@ -1,10 +1,11 @@
 Top runs
 ========
 
-The top took nine layouts. Three causes stood between the placed design and a clean route:
+The top took twelve layouts. Three causes stood between the placed design and a clean route:
 repair buffers for crosstalk, a placement strip too thin and too crowded along its north edge,
 and two rule faults in the floorplan and grid. The rows of ``runs.csv`` named ``top-01`` to
-``top-09`` hold the figures.
+``top-12`` hold the figures. Their area is that of the notched outline; sign-off gives the
+bounding box, 102,569 um2.
 
 Crosstalk buffers
 -----------------
@@ -33,7 +34,8 @@ driven global routing made it worse than ``check_routability`` foresaw on the sa
 284 ps on the scan output paths, and was dropped at global route.
 
 Routability-driven placement at a density of 0.30, with global routing that weighs no net by
-timing, cut the crowding to 3,305 tracks over 115%::
+timing, cut the crowding to 3,305 tracks over 115%, and the strip later went back to 48 um once
+the sweep buses were gathered eastward (the record Sweep bus gather and strip height)::
 
    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 140%
    near (486.8, 47.9) um. With 3305 tracks over 115% ... most such dies close.
@@ -97,6 +99,21 @@ paths miss by design whatever the layout::
 The functional mode passes at all three corners. The shift constraints need an exception for the
 reset pins into cfg_clk before the top can pass.
 
+Static drop
+-----------
+
+The first whole sign-off of the top read 4.30% of static drop on VDD (30.1 mV, limit 2%) at the
+middle of ``u_bucket1``, with the supplies fed along the M9 straps. Of the 340 mW, 328 mW are
+the partitions', which enter the top's grid through the M7 straps that land on their M6 pins::
+
+   fail drop/VDD: 4.3024 % (at most 2), 30.1 mV at u_bucket1 (171.396, 118.764)
+
+The largest currents ran along the M8 straps, up to 13 mA over 12.5 um between M9 crossings.
+Halving the M8 and M9 pitch to 12.5 um gave 2.65%. With the M7 straps at 4.32 um instead of
+8.64 um and the M8 and M9 mesh at 8.0 um, the drop is 1.31% (9.2 mV), and the top still routes
+without markers. The M7 straps now take 29% of the M7 tracks. The same grid on the 48 um strip
+(top-12) also routed without markers.
+
 .. list-table:: Top, before and after
    :header-rows: 1
 
@@ -124,7 +141,11 @@ reset pins into cfg_clk before the top can pass.
      - 0
      - +60.4 (func), -1,924 (shift, constraints)
      - +6.1
+   * - top-12
+     - 0
+     - +65.5 (func), -2,001 (shift, constraints)
+     - +6.3
 
-Setup and hold of top-06 to top-09 are sign-off's over both modes and three corners, with the
+Setup and hold of top-06 to top-12 are sign-off's over both modes and three corners, with the
 partitions timed by their views. Flat timing across both levels (``scripts/flat_timing.tcl``)
 passed on top-07 with +67.5 ps of setup at SS and +8.7 ps of hold at FF.

@@ -16,3 +16,6 @@ gather-01,hagg,groute,66.0,0,8.5,0,,,ad06e9d+gather,sweep buses ORed eastward in
 gather-02,hagg,groute,21.3,0,8.7,0,,,ad06e9d+gather,strip 48 um; no congestion
 gather-03,hagg,groute,,,,GRT-0116,,,ad06e9d+gather,strip 40 um; global route ends congested; rejected
 gather-04,hagg,final,59.9,0,5.5,0,0,,ad06e9d+gather,strip 48 um; routed with 0 markers; flow's own extracted timing
+top-10,hagg,final,88.5,0,,0,0,88576,ad06e9d,M8 and M9 straps at 12.5 um; sign-off drop 2.65% (limit 2%)
+top-11,hagg,final,76.2,0,5.1,0,0,88576,ad06e9d,M7 straps at 4.32 um and M8 and M9 at 8.0 um; sign-off drop 1.31%
+top-12,hagg,final,65.5,0,6.3,0,0,74473,33ef711,sweep gather RTL and 48 um strip with the M7 4.32 um and M8/M9 8.0 um grid; sign-off drop 1.31%; shift fails on core_rst_n into cfg_clk (constraints)

@@ -4,10 +4,12 @@ cell_grid M9
 # M7 straps over the whole die, down to the strip and to the partitions' M6 pins, under an
 # M8/M9 mesh
 # The cut pitches keep the V6 and V8 cuts at the spacing of the rule deck, which pdngen's
-# default via arrays break. Straps over 1 um wide need 1 um apart on M8 and M9.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 4.0
+# default via arrays break. Straps over 1 um wide need 1 um apart on M8 and M9. The partitions
+# draw almost all of the current, and at pitches of 8.64 um on M7 and 25 um on M8 and M9 the
+# static drop at their middle was 4.3%, over the 2% limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 4.32 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
