@@ -41,3 +41,9 @@ set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# core reset into the cfg_clk domain
+# In shift the tester drives core_rst_n like any other input, and it also reaches the cfg_clk
+# side through the register port's view of the core reset and the scan-mode bypass. Those paths
+# get the scan period less the tester's 2000 ps, in place of the functional crossing bound.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks cfg_clk] 8000
