@@ -289,7 +289,9 @@ The first row sets the width: 2 x (16.72 + 8 + 16.72) + 8 + 8.36 = 99.24 um, so 
    * - Core
      - 11,460 um², 100 x 115 um
 
-The macro rows take 84 um of the 115 um height, leaving a logic band of 31 um. The 799 signal pins stand on the south edge on M5, grouped by interface: tuple link, partial queue, sweep bus, status, and clock, reset and scan. At one pin every second M5 track (0.048 um pitch) they take about 77 um of the 100 um edge. Routing is M1 to M6. The power grid is M1 rails with M5 and M6 straps, and the supply pins are on M6.
+The first synthesis gave 6,513 cells (2,552 flops) of 1,103 um², a quarter of the estimate, so the logic band shrank to what the pins and the pipeline need. The core is then set by the macros. The first row is 99.8 um wide with the 8 um pin channels and the 0.24 um gaps that keep the macros' M4 obstructions apart, and the two rows with the logic band below them are 88.0 um high. After scan insertion the cells fill 52.0% of the core less the macros at placement, under the 53% of the specification, because the core cannot shrink below the macro rows.
+
+The macro rows take 84 um of the core height, leaving a logic band of 4 um. The 799 signal pins stand on the south edge on M5, grouped by interface: tuple link, partial queue, sweep bus, status, and clock, reset and scan. At one pin every second M5 track (0.048 um pitch) they take about 77 um of the 100 um edge. Routing is M1 to M6. The power grid is M1 rails with M5 and M6 straps, and the supply pins are on M6.
 
 Top
 ~~~
@@ -384,7 +386,27 @@ Every flop but the reset synchronizers is a scan flop. Chains stay in one clock 
 Sizing
 ------
 
-``WAYS`` sets the ways per set, 3 or 4. Four are planned and give 44 macros. Three give 7 macros per partition and 36 in all, with a capacity of 768 entries per partition and the same throughput. The estimates are 24,000 placed instances per partition and 14,000 at the top. The locked cell ceilings are twice these, 48,000 and 28,000. Cells are counted at the first synthesis of each level, and the measured counts are recorded in the runs table.
+``WAYS`` sets the ways per set, 3 or 4. Four are planned and give 44 macros. Three give 7 macros per partition and 36 in all, with a capacity of 768 entries per partition and the same throughput. The estimates are 24,000 placed instances per partition and 14,000 at the top. The locked cell ceilings are twice these, 48,000 and 28,000. Cells are counted at the first synthesis of each level, and the measured counts are recorded in the runs table. The first synthesis gave 6,513 cells in the partition and 23,577 at the top (22,827 at RTL freeze), against the estimates of 24,000 and 14,000. With four ways, the most that the plan takes, the partition comes nearest its estimate, so ``WAYS`` stays at 4.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at the commit named in the README. The outlines that follow from it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``hagg_bucket``
+     - 100.872 x 89.100
+     - 99.792 x 88.020, 0.54 um inside the die
+   * - ``hagg``
+     - 593.568 x 149.040, notched at its northeast corner from x = 452.736 um down to y = 49.680 um
+     - the 48 um strip along the south edge and under the notch, 0.54 um inside the die
+
+The partition's core is set by its macro rows (Floorplan, Partition), and the top's by four partitions 100.872 um wide with 10 um channels, the 48 um strip and the spill buffer under the notch.
 
 Threshold voltage
 -----------------

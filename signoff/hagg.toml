@@ -1,4 +1,4 @@
-include = "signoff/hagg.limits.toml"
+include = ["signoff/hagg.limits.toml", "signoff/hagg_power.toml"]
 design = "designs/hagg.json"
 
 [files]

@@ -8,8 +8,8 @@ cell_grid M9
 # draw almost all of the current, and at pitches of 8.64 um on M7 and 25 um on M8 and M9 the
 # static drop at their middle was 4.3%, over the 2% limit.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 4.32 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
