@@ -55,12 +55,12 @@ Each fault below was found by working a concrete case through the plan before de
    * - 9
      - The output budget of 943 - 490 - 30 = 423 ps must also hold the clock insertion to the output registers, which the plan left out.
      - minor
-     - The output registers sit at the south edge on an early branch of the tree, with at most about 330 ps of insertion at SS.
+     - Sign-off counts each port budget from the mean clock arrival at the registers and holds port registers to within 30 ps of it, so the insertion cancels out of the budget and an early branch would fail that check. The output registers therefore stay on the balanced tree, next to the south-edge pins (top insertion 391 ps, port skew 32 ps).
      - Sign-off timing of the output delay at SS, and the clock insertion figure
    * - 10
      - The FIFOs (3,328 flops and their steering), four registered sweep buses (2,068 flops), the spill valid mask and the partial registers come to about 14,800 top cells before control and repair, above the estimate of 14,000.
      - minor
-     - The sweep bus is registered once, after the OR gather. The top is counted again at its first synthesis, within the ceiling of 28,000.
+     - The sweep bus is registered once, after the OR gather. The top came to 23,577 cells at its first synthesis, within the ceiling of 28,000.
      - Cell count of the first top synthesis (runs table)
    * - A
      - A flush tests the fills while accepted tuples are still in ingress, FIFOs, links or landing queues. They land after their partition was swept and stay in the table, and nothing tells the host when the flush has ended.

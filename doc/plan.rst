@@ -374,7 +374,7 @@ Timing budgets
      - 943 - 400 - 30
      - 0.51 ns inside the partition
 
-The output budget has to hold the insertion delay to the output registers. With about 70 ps clock to output and a short wire, the output registers sit at the south edge beside the ``out_*`` pins on an early branch of the tree, with at most about 330 ps of insertion at SS.
+Sign-off counts every port budget from the mean clock arrival at the registers, so the 423 ps of the output budget hold clock to output and the wire only, and the insertion delay cancels. It also holds the port registers to within 30 ps of that mean, so the output registers stay on the balanced tree rather than an early branch, and sit at the south edge beside the ``out_*`` pins.
 
 Every partition boundary is registered on both sides, so the partition's port budget is one flop and a wire. The partition is constrained with input and output delays of 0.40 ns of the 0.943 ns period at its ports, leaving 0.51 ns inside for the wire to the first flop, or for insertion, clock to output and wire from the last flop. The top's share covers its own flop and its wire to the partition pin.
 
