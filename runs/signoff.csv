@@ -1,4 +1,21 @@
 name,figure,value
+hagg,bench_sweep_tuples_per_kcycle,1699
+hagg,bench_uniform_tuples_per_kcycle,1747
+hagg,bench_workload_end_ns,13467
+hagg,bench_workload_start_ns,2151
+hagg,cell_area_um2,6169.6
+hagg,core_area_um2,28794.9
+hagg,die_area_um2,88465.4
+hagg,excepted_endpoints,472
+hagg,exceptions,13
+hagg,hold_slack_ns,0.00503
+hagg,max_delays_ns,8.943
+hagg,period_ns,0.943
+hagg,power_mw,340.591
+hagg,setup_slack_ns,0.025934
+hagg,synth_cells,22827
+hagg,timed_endpoints,39219
+hagg,wire_length_um,778524
 hagg_bucket,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket,bench_workload_end_ns,13467
