@@ -18,7 +18,6 @@ layout = echo "layout: $(1) $(2) $(3)"; mkdir -p $(BUILD)/$(1)/logs; \
 # options, $(3) clocks, $(4) further job lines
 # The checker takes no path through a link and no input in its own folder, so it runs in the
 # real build folder on copies.
-EQCHECK_RUN = $(realpath $(BUILD))/$(1)/eqcheck
 
 define eqcheck_rule
 equivalence-$(1): $(BUILD)/$(1)/eqcheck/pass
@@ -48,7 +47,7 @@ $(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/synth/$(1).v
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
 	  $(4) > $(BUILD)/$(1)/eqcheck/job.yaml
-	@cd $(call EQCHECK_RUN,$(1)) && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
+	@cd -P $(BUILD)/$(1)/eqcheck && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
 	  || { tail -20 log.txt; exit 1; }
 	@grep -i "verdict" $(BUILD)/$(1)/eqcheck/log.txt
 	@touch $$@
@@ -68,7 +67,7 @@ $(BUILD)/$(1)/eqcheck_placed/pass: $(BUILD)/$(1)/place.v $(BUILD)/$(1)/eqcheck/p
 	@python3 tools/unscanned_netlist.py $(BUILD)/$(1)/place.v $(BUILD)/$(1)/eqcheck_placed/in/net.v $(1)
 	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck_placed/in/stages
 	@cp $(BUILD)/$(1)/eqcheck/job.yaml $(BUILD)/$(1)/eqcheck_placed/job.yaml
-	@cd $(realpath $(BUILD))/$(1)/eqcheck_placed && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
+	@cd -P $(BUILD)/$(1)/eqcheck_placed && timeout $(STEP_TIMEOUT) eqcheck --config job.yaml > log.txt 2>&1 \
 	  || { tail -20 log.txt; exit 1; }
 	@grep -i "verdict" $(BUILD)/$(1)/eqcheck_placed/log.txt
 	@touch $$@
