@@ -20,3 +20,4 @@ top-10,hagg,final,88.5,0,,0,0,88576,ad06e9d,M8 and M9 straps at 12.5 um; sign-of
 top-11,hagg,final,76.2,0,5.1,0,0,88576,ad06e9d,M7 straps at 4.32 um and M8 and M9 at 8.0 um; sign-off drop 1.31%
 top-12,hagg,final,65.5,0,6.3,0,0,74473,33ef711,sweep gather RTL and 48 um strip with the M7 4.32 um and M8/M9 8.0 um grid; sign-off drop 1.31%; shift fails on core_rst_n into cfg_clk (constraints)
 top-13,hagg,final,17.8,0,6.5,0,0,74473,a69e114,M8/M9 straps 2.0 um at 6.0 um pitch; bump-array feed (16 um pads 50 um apart); sign-off drop 1.90% (limit 2%); shift constraints fixed
+signoff-clean,both,signoff,25.9,0,5.0,0,0,88465,8e49bda,make signoff from a clean checkout: SIGNOFF PASS at both levels with the recorded figures reproduced; own scripts pass; 20 min 44 s
