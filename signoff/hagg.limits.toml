@@ -84,3 +84,9 @@ min = 1600
 [[goal]]
 figure = "bench_sweep_tuples_per_kcycle"
 min = 1400
+
+# outline at RTL freeze: four partitions in one row, channels of at most 12 um, the south
+# strip and the notch; a smaller partition only shrinks it
+[[goal]]
+figure = "die_area_um2"
+max = 88466
