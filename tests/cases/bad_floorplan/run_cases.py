@@ -21,6 +21,7 @@ CASES = [
     ("chain_on_synchronizer", "chains", "scan chains", ("hagg_bucket", "hagg")),
     ("layers_too_high", "settings", "routing layers", ("hagg_bucket", "hagg")),
     ("utilization_setting", "settings", "utilization setting", ("hagg_bucket",)),
+    ("utilization_placed", "def", "utilization placed", ("hagg_bucket",)),
 ]
 
 
