@@ -203,8 +203,9 @@ handoff: gds views pictures
 
 # sign-off of both levels, then the project's own checks on what they signed off
 signoff: handoff
-	signoff run signoff/hagg_bucket.toml
-	signoff run signoff/hagg.toml
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/hagg_bucket.toml | tee $(BUILD)/signoff/hagg_bucket.log
+	signoff run signoff/hagg.toml | tee $(BUILD)/signoff/hagg.log
 	python3 scripts/check_floorplan.py $(BUCKET)/place.def
 	python3 scripts/check_floorplan.py $(TOP)/place.def
 	python3 scripts/vt_share.py $(TOP)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
@@ -215,6 +216,12 @@ signoff: handoff
 	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
 	python3 scripts/insert_latency.py
 	$(call flat_timing)
+
+# console lines of the last sign-off run of each level, for runs/signoff/
+.PHONY: excerpts
+excerpts:
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket.log runs/signoff/hagg_bucket.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg.log runs/signoff/hagg.txt --build $(BUILD)
 
 # continuous integration: the partition through placement, its checks, then equivalence
 ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket equivalence-placed-hagg_bucket
