@@ -48,9 +48,9 @@ Each fault below was found by working a concrete case through the plan before de
      - The partitions stand in one row along the north edge with their pins facing a placement strip along the south edge. Every channel is at most 12 um wide.
      - ``scripts/check_floorplan.py`` in CI, channel widths included
    * - 8
-     - With 8-entry FIFOs a queueing estimate gives 1.77 tuples per cycle, not the 1.88 planned. Four credits over an 8-cycle loop give exactly 0.5 per partition, and one more register stage drops the engine to 1.51.
+     - With 8-entry FIFOs a queueing estimate gives 1.77 tuples per cycle, not the 1.88 planned. In the plan as it then stood, four credits over an 8-cycle loop give exactly 0.5 per partition, and one more register stage drops the engine to 1.51.
      - minor
-     - The estimate is stated as 1.77. The landing queue and the feed credits are raised to 6.
+     - The estimate is stated as 1.77. The link has no repeater stage, so its credit loop is 4 cycles and 2 tuples outstanding carry 0.5 per partition. The landing queue has 3 places, for the third tuple that a stall leaves outstanding (row D).
      - ``FIGURE`` lines of ``+test=workload`` and ``+test=sweep``
    * - 9
      - The output budget of 943 - 490 - 30 = 423 ps must also hold the clock insertion to the output registers, which the plan left out.
@@ -75,5 +75,10 @@ Each fault below was found by working a concrete case through the plan before de
    * - C
      - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.
      - serious
-     - The feed counts outstanding credits. When more are outstanding than the unstalled loop holds, it stops sending until all six have returned, then resumes paced sending. Latency is measured after stalls too.
+     - The feed counts outstanding credits. When more are outstanding than the unstalled loop holds, it stops sending until all have returned, then resumes paced sending. Latency is measured after stalls too.
      - ``+test=stalls`` with the RTL assertion on insert latency, ``scripts/insert_latency.py``, ``make model`` (credit messages)
+   * - D
+     - The feed stops at a third outstanding tuple, so at most 3 tuples are ever on a partition's link or in its landing queue, but the landing queue had the input register and 5 slots. At most two slots held a tuple at once, so three slots, about 312 flops with their clock gates and read mux in each partition, were never needed.
+     - minor
+     - The landing queue has the input register and two slots, the 3 tuples that the feed can have outstanding (Plan, Feed credits).
+     - RTL assertion ``landing_room`` with ``+test=stalls``, which fills the queue, and the push into a full queue put in by hand (Plan, Mutants)

@@ -363,7 +363,7 @@ The top level connects four copies of ``hagg_bucket``. Every signal is on ``core
      - Tuple link from the feed, one tuple per cycle at most
    * - ``lk_credit``
      - out
-     - One pulse for each tuple taken from the landing queue. The feed starts with 6 credits.
+     - One pulse for each tuple taken from the landing queue. The feed keeps at most 3 tuples outstanding, the places of the landing queue.
    * - ``pq_valid``, ``pq_entry[127:0]``
      - out
      - Partial toward the merge, one per cycle at most

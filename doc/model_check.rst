@@ -104,7 +104,7 @@ The insert pipeline model has one set, so every forwarding entry matches the set
 * the stale key and accumulator of an invalid way, which the model leaves undefined
 * the contents of the partial queue, because a FIFO cannot reorder and every entry is checked as it enters
 * the merge, the pq credit delay and the spill buffer, which appear as a free choice of taking a partial or granting a sweep credit in each cycle
-* the full widths, the 6-entry landing queue and the 4-entry partial queue
+* the full widths, the 3-place landing queue and the 4-entry partial queue
 
 The sweep message model leaves out:
 
@@ -113,7 +113,7 @@ The sweep message model leaves out:
 * the register port, resets and the clear pass after reset
 * the two output lanes, since the output takes one entry per transfer
 * the delay of ``pq_credit``, because a later credit only lengthens a stall that the model already allows
-* the full sizes: 256 sets, 6 link credits, 4 pq credits, 128 spill words and 8-entry dispatch FIFOs
+* the full sizes: 256 sets, 3 link credits, 4 pq credits, 128 spill words and 8-entry dispatch FIFOs
 
 Decisions
 ---------
@@ -144,7 +144,7 @@ The models settle these points, which the specification leaves open. The RTL mus
    * - Re-arm
      - The re-arm test (fill of the swept partition at the top is 0) is made in every cycle. See `Counterexample found`_.
    * - Boundary latency
-     - ``lk_credit``, ``pq_valid``, ``sw_valid``, ``sw_done``, ``st_fill`` and ``st_idle`` cross the boundary through the same number of flops, so the top sees them in the order they were sent. A repeater stage on ``st_idle`` or ``st_fill`` alone would let the flush see a stale idle or the re-arm a stale fill. The link from the feed may be slower than ``sw_start``, and ``sw_credit`` must never be faster.
+     - ``lk_credit``, ``pq_valid``, ``sw_valid``, ``sw_done``, ``st_fill`` and ``st_idle`` cross the boundary through the same number of flops, so the top sees them in the order they were sent. A repeater stage on ``st_idle`` or ``st_fill`` alone would let the flush see a stale idle or the re-arm a stale fill. The link from the feed may be slower than ``sw_start`` only if the feed's limit and the landing queue grow with it (Plan, Feed credits), and ``sw_credit`` must never be faster.
    * - Idle status
      - ``st_idle`` is low from the cycle a tuple enters the landing queue until its write-back, so it is low when the tuple's ``lk_credit`` is sent.
    * - Flush drained

@@ -14,7 +14,9 @@ module hagg_bucket_landing (
   output logic        lk_credit
 );
 
-  localparam int DEPTH = 5;
+  // The feed keeps at most three tuples outstanding, so the port register and two slots hold
+  // every tuple that can be on its way.
+  localparam int DEPTH = 2;
   localparam int CAPACITY = DEPTH + 1;
 
   logic        in_valid;
@@ -28,7 +30,7 @@ module hagg_bucket_landing (
   logic [7:0]       queue_set;
   logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] read_slot;
-  logic [2:0]       count;
+  logic [1:0]       count;
   logic             direct;
   logic             push;
   logic             pop;
@@ -37,9 +39,9 @@ module hagg_bucket_landing (
 
   // A tuple leaves the port register in the cycle after it lands, to the table or into the
   // queue. Only with the queue full does it stay, and then the link has no credit left.
-  assign direct = take && count == 3'd0;
-  assign pop    = take && count != 3'd0;
-  assign push   = in_valid && !direct && (count != 3'(DEPTH) || pop);
+  assign direct = take && count == 2'd0;
+  assign pop    = take && count != 2'd0;
+  assign push   = in_valid && !direct && (count != 2'(DEPTH) || pop);
   assign hold   = in_valid && !direct && !push;
 
   // port register
@@ -83,7 +85,7 @@ module hagg_bucket_landing (
   end
 
   // queue head
-  assign head_valid = in_valid || count != 3'd0;
+  assign head_valid = in_valid || count != 2'd0;
 
   always_comb begin
     queue_head = '0;
@@ -93,7 +95,7 @@ module hagg_bucket_landing (
   end
 
   always_comb begin
-    if (count != 3'd0) begin
+    if (count != 2'd0) begin
       {head_value, head_key} = queue_head;
     end else begin
       {head_value, head_key} = {in_value, in_key};
@@ -110,21 +112,21 @@ module hagg_bucket_landing (
   end
 
   always_ff @(posedge clk) begin
-    if (count == 3'd0 || (pop && count == 3'd1)) begin
+    if (count == 2'd0 || (pop && count == 2'd1)) begin
       queue_set <= in_set;
     end else if (pop) begin
       queue_set <= second_set;
     end
   end
 
-  assign head_set = (count != 3'd0) ? queue_set : in_set;
+  assign head_set = (count != 2'd0) ? queue_set : in_set;
 
   // one-hot pointers and credit return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
       read_slot  <= DEPTH'(1);
-      count      <= 3'd0;
+      count      <= 2'd0;
       lk_credit  <= 1'b0;
     end else begin
       if (push) begin
@@ -133,7 +135,7 @@ module hagg_bucket_landing (
       if (pop) begin
         read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
-      count     <= count + 3'(push) - 3'(pop);
+      count     <= count + 2'(push) - 2'(pop);
       lk_credit <= take;
     end
   end

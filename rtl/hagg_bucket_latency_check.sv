@@ -8,13 +8,13 @@ module hagg_bucket_latency_check (
   input logic write_enable
 );
 
-  localparam int DEPTH = 6;
+  localparam int CAPACITY = 3;
   localparam int LIMIT = 6;
   localparam int READ_TO_WRITE = 3;
 
   logic [4:0]            now;
-  logic [DEPTH-1:0][4:0] stamp;
-  logic [DEPTH-1:0][4:0] shifted;
+  logic [CAPACITY-1:0][4:0] stamp;
+  logic [CAPACITY-1:0][4:0] shifted;
   logic [2:0]            count;
   logic [2:0]            resident;
   logic                  backlog;
@@ -26,7 +26,7 @@ module hagg_bucket_latency_check (
   always_comb begin
     shifted = stamp;
     if (take) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
+      for (int i = 0; i < CAPACITY - 1; i++) begin
         shifted[i] = stamp[i+1];
       end
     end

@@ -30,11 +30,11 @@ module hagg_feed (
   // tuple in its read slot
   assign fifo_pop = ~phase & ~fifo_empty & ~hold;
 
-  // outstanding stays at or below LIMIT + 1, well inside the six credits of
-  // the landing queue, so two bits are enough
+  // outstanding stays at or below LIMIT + 1, the three places of the
+  // landing queue, so two bits are enough
   assign outstanding_next = outstanding + {1'b0, fifo_pop} - {1'b0, credit_q};
 
-  // after a stall, sending waits until every credit is back, so that new
+  // after a stall, sending waits until every tuple is back, so that new
   // tuples find the landing queue empty and are read at once
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
