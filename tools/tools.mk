@@ -83,5 +83,19 @@ $(eval $(call eqcheck_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
 $(eval $(call eqcheck_placed_rule,hagg_bucket,$(BUCKET_RTL) -G WAYS=$(WAYS),core_clk))
 $(eval $(call eqcheck_rule,hagg,$(TOP_RTL) --blackbox hagg_bucket,core_clk cfg_clk,"control_rule: off"))
 
+# one bench run in the simulator, from the project's root: $(1) run folder holding files.f, $(2) name,
+# $(3) plusargs
+# The exit code alone does not pass a run, because a bench that stops early can still exit 0.
+bench_run = echo "simulation: $(2)"; start=$$(date +%s); \
+  timeout $(STEP_TIMEOUT) poppy sim --threads 1 --timescale 1ns/1ps -f $(1)/files.f --top hagg_tb --seed 1 $(3) \
+    > $(1)/run.log 2>&1 && status=0 || status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(1)/run.log && ! grep -q "BENCH FAIL" $(1)/run.log; then \
+    echo "$(2): PASS in $$seconds s ($(3))"; \
+  else \
+    grep -m 10 -E "BENCH FAIL|[Aa]ssert" $(1)/run.log || tail -10 $(1)/run.log; \
+    echo "$(2): FAIL in $$seconds s, exit $$status, see $(1)/run.log"; exit 1; \
+  fi
+
 # flat timing of both levels, from the files of their sign-off runs
 flat_timing = timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
