@@ -1,5 +1,6 @@
 """Simulation models of the ASAP7 cells for every Vt flavour, written to a run folder."""
 
+import argparse
 import re
 from pathlib import Path
 
@@ -142,3 +143,11 @@ def clock_gate_models(path, kit=None):
     text = "".join(CLOCK_GATE.format(size=size, vt=vt) for vt in FLAVOURS for size in CLOCK_GATE_SIZES)
     Path(path).write_text(text + gates.read_text().replace("`timescale 1ns/1ps\n", "", 1))
     return Path(path)
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Write the models of the kit cells that the RTL instantiates.")
+    parser.add_argument("output", type=Path)
+    parser.add_argument("--kit", type=Path, help="run-time copy of the kit (default: build/kit/asap7)")
+    arguments = parser.parse_args()
+    clock_gate_models(arguments.output, arguments.kit)

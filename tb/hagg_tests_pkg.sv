@@ -112,6 +112,7 @@ package hagg_tests_pkg;
         "reset_transfers": test_reset_transfers();
         "mixed": test_mixed();
         "cases": test_cases();
+        "count_overflow": test_count_overflow();
         default: fail("setup", $sformatf("no test named %s", test));
       endcase
       finish_run();
@@ -738,6 +739,72 @@ package hagg_tests_pkg;
       // the last beats must be taken before end_test drops the queue
       source.wait_empty();
       end_test("hazards", "after the sum overflows");
+    endtask
+
+    // One key per partition passes the 20-bit count. Values stay below 16 so that the sum cannot
+    // overflow first, and the run takes about 2.1 million cycles.
+    task test_count_overflow();
+      string       name = "count overflow";
+      int          tuples = COUNT_MAX + 3;
+      logic [63:0] keys [4];
+      logic [31:0] values [4];
+      longint      first_sum [4];
+      longint      restart_sum [4];
+      entry_t      partial;
+      entry_t      restarted;
+
+      begin_test(2300000);
+      sink.mode = READY_HIGH;
+      two_lane_percent = 100;
+      board.start_log();
+      for (int partition = 0; partition < 4; partition++) begin
+        keys[partition] = make_key(partition, $urandom_range(SETS - 1), random_upper());
+        first_sum[partition] = 0;
+        restart_sum[partition] = 0;
+      end
+
+      // lanes on different partitions, so that every partition takes a tuple every other cycle
+      for (int index = 0; index < tuples; index++) begin
+        while (source.beats.size() > 16) begin
+          @(posedge vif.core_clk);
+        end
+        for (int partition = 0; partition < 4; partition++) begin
+          values[partition] = $urandom_range(15);
+          if (index < COUNT_MAX) begin
+            first_sum[partition] += values[partition];
+          end else begin
+            restart_sum[partition] += values[partition];
+          end
+        end
+        source.push(two_lanes(keys[0], values[0], keys[1], values[1]));
+        source.push(two_lanes(keys[2], values[2], keys[3], values[3]));
+      end
+      source.wait_empty();
+      settle();
+
+      // the overflow partial before the flush
+      for (int partition = 0; partition < 4; partition++) begin
+        partial = make_entry(COUNT_MAX, first_sum[partition], keys[partition]);
+        check(board.received_log[partition].size() == 1 && board.received_log[partition][0] == partial, name,
+              $sformatf("partition %0d gave %0d partials, expected only %s", partition,
+                        board.received_log[partition].size(), entry_text(partial)));
+      end
+      check(board.outcomes[OUTCOME_OVERFLOW] == 4, name,
+            $sformatf("the model counted %0d overflows, expected 4", board.outcomes[OUTCOME_OVERFLOW]));
+      check_registers("after the count overflows", 1);
+
+      // the restarted entry at the flush
+      final_check(name);
+      for (int partition = 0; partition < 4; partition++) begin
+        restarted = make_entry(tuples - COUNT_MAX, restart_sum[partition], keys[partition]);
+        check(board.received_log[partition].size() == 2 && board.received_log[partition][1] == restarted, name,
+              $sformatf("partition %0d flushed %s, expected %s", partition,
+                        board.received_log[partition].size() == 2 ? entry_text(board.received_log[partition][1])
+                                                                  : "no single entry",
+                        entry_text(restarted)));
+      end
+      board.logging = 0;
+      $display("count overflow: %0d tuples of each key in %0d cycles", tuples, cycle);
     endtask
 
     function int free_set(int partition, int first);
