@@ -1,0 +1,284 @@
+Integration
+===========
+
+The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its GDS, DEF, netlist, SPEF and SDC to ``build/handoff/hagg``. No LEF or Liberty view of ``hagg`` is written, so the pin positions and clock insertion that such views would carry are given here. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
+
+Every figure below names the run of ``runs/runs.csv`` that it comes from. Runs top-13 and bucket-04 are the layouts that sign-off passed, ``runs/signoff.csv`` holds the figures that it recorded, and run signoff-clean rebuilt both levels from a clean checkout and reproduced them.
+
+Outline
+-------
+
+The die is a rectangle notched at its northeast corner, where the decompressor's SRAM array of the chip stands. The four partitions stand in one row along the north edge, ``u_bucket0`` to ``u_bucket3`` from west to east, all in R0. The top's own cells fill a strip along the south edge, which runs on east under the notch to the spill buffer and the output stage. The outline polygon of each level heads its pin tables (Pins), in um from the level's own origin.
+
+Pins
+----
+
+Every signal pin of ``hagg`` is on the west or the south edge, and none is on the north or east edges or on the edges of the notch. The tuple input, the register port, ``cfg_clk`` and both resets enter the west edge on M4 at the end of the strip. The partial output leaves the south edge on M5 below the output stage, which is under the notch. ``core_clk`` enters the middle of the south edge. The scan ports of the chains through each partition stand on the south edge below that partition, and ``scan_en``, ``scan_mode`` and the ports of the top's own chains stand at the west end of the south edge, together with those of ``u_bucket0``. Bits 31 to 24 of ``reg_wdata`` are read by nothing and were placed apart from the rest of the register port.
+
+The tables below are written by ``scripts/pin_summary.py`` from each level's final DEF, at present those of runs top-13 and bucket-04. ``make pins`` writes them again from the build without starting any layout step, and it stops on a missing DEF or on a pin that lies on no edge of the die.
+
+.. include:: pins.rst
+
+Layers over the block
+---------------------
+
+``hagg`` uses every metal layer of the kit from M1 to M9. Its signals are routed on M2 to M7, and M7 alone crosses the partitions, which use M1 to M6 inside. M8 and M9 carry only the supply mesh, whose straps are 2.0 um wide and alternate between the rails every 3.0 um, so they leave no free tracks. The chip therefore routes no wire across the block. Above it the chip uses only V9 and the Pad layer, for the bumps that land on the M9 supply straps. The notch is outside the die and free to the chip.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are pins on every M9 strap of the block (Pins), and the straps at the notch end at the top of the strip. The supply is 0.7 V at the typical corner, where power and drop are taken.
+
+Sign-off fed each rail as the chip's bumps would (``scripts/power_sources.py``, and runs, Top IR drop through the bump array). The bumps stand 50 um apart in x and in y, and each is a pad of 16 um that joins every M9 strap of its rail below it. The ``VDD`` bumps stand at x = 25 + 50n um and the ``VSS`` bumps at x = 50 + 50n um, so the two rails are staggered by half a pitch, and both stand at y = 25 + 50n um from the die origin. Each bump becomes ideal feed points 4 um apart along every strap under its pad, 400 points on ``VDD`` and 380 on ``VSS`` in top-13. A bump array over the block that is sparser or placed otherwise needs the analysis again, and the drop in the chip's bumps and package is not included.
+
+The static drop allowed per rail is 3%, shared as 1% inside a partition and 2% at the top. The partition's drop is taken from ideal supplies at its M6 pins, and the top's reaches down to those pins, so the two add.
+
+.. list-table:: Static drop (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``hagg_bucket``
+     - 1%
+     - 0.37% (2.6 mV)
+     - 0.37% (2.6 mV)
+     - bucket-04
+   * - ``hagg``
+     - 2%
+     - 1.67% (11.7 mV)
+     - 1.90% (13.3 mV)
+     - top-13
+   * - Sum
+     - 3%
+     - 2.04%
+     - 2.27%
+     -
+
+The top's analysis counts each partition at the power of its own run, 64.3 mW (bucket-04), and the block draws 340.6 mW in all (top-13). Both figures rest on the SRAMs' typical views and stated powers, so they are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - Datapath, partitions, spill buffer, configuration and counters
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - The ``cfg_clk`` side of the register port and scan chain 31
+
+The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Every path between them is bounded to one ``core_clk`` period of data path and has no hold check (Plan, Clock-domain crossings), so each clock can come from its own source. Both are timed with an uncertainty of 30 ps for setup and 8 ps for hold in every mode, and the chip's jitter at the pins must fit within it. The insertion delay from each clock pin to the port registers is given in Port timing.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+     - Ports
+   * - ``func``
+     - 0
+     - 0
+     - 943 ps and 5.0 ns
+     - Budgets of Port timing
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns at both pins
+     - 2.0 ns outside, in and out, at every port
+
+Only these two modes are constrained and signed off. A capture cycle (``scan_en`` low, ``scan_mode`` high) has no mode of its own in the constraints.
+
+In ``shift`` the tester holds ``scan_en`` and ``scan_mode`` high, drives the scan clock into ``core_clk`` and ``cfg_clk``, drives ``scan_in[31:0]`` and reads ``scan_out[31:0]``. The two clock pins can take the scan clock from one tester channel or from two, because no chain crosses between the domains. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while shifting. With ``scan_mode`` high, ``core_rst_n`` and ``cfg_rst_n`` drive the internal resets of their domains directly, past the synchronizers, and they are held high while shifting. The budgets of ``shift`` are counted from the mean clock arrival, as in ``func``. The project's scan shift check (``scripts/scan_shift_sim``) shifted every chain with the other inputs held at 0.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain through
+     - Clock
+     - Flops
+     - Inverts
+     - Run
+   * - 4n to 4n + 3, for n = 0 to 3
+     - ``u_bucketn``
+     - ``core_clk``
+     - 638 each
+     - no
+     - bucket-04
+   * - 16 to 29
+     - top
+     - ``core_clk``
+     - 599 each
+     - yes
+     - top-13
+   * - 30
+     - top
+     - ``core_clk``
+     - 598
+     - no
+     - top-13
+   * - 31
+     - top
+     - ``cfg_clk``
+     - 74
+     - no
+     - top-13
+
+ASAP7's scan flop has only an inverted output, so a chain of an odd number of flops returns its data inverted. The chains are stitched by location after placement, so their lengths and order can change with every layout. The reset synchronizers' asynchronous flops are the only flops on no chain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Minimum length
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 8 cycles (7.5 ns)
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 cycles (20 ns)
+
+Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain, so the chip can drive them from any source and assert them without a clock. The minimum lengths count edges of the domain's clock, which must therefore run while its reset is asserted. The two can be asserted in either order and overlap in any way. What each reset clears is listed in Interface, Clocks and resets.
+
+After ``core_rst_n`` is released the partitions clear their tables in 256 cycles, and ``in_ready`` stays low until they have finished. The register port takes no transfer until both domains are out of reset. In ``shift`` the pins act on the internal resets directly (Modes and test).
+
+Port timing
+-----------
+
+The port budgets are the delays outside the block in the constraints that sign-off checked (``constraints/hagg_func.sdc``). Sign-off counts each budget from the mean arrival of the clock at the registers behind the ports, not from the clock pin, so the insertion delay from the pin to those registers cancels inside the block. The chip must count that insertion as its own. Its clock tree has to bring the edge to the port registers of ``hagg`` together with its own registers, and it does so by reaching the clock pin of ``hagg`` earlier by the insertion below. A tree balanced to the pin alone leaves the port registers late by the insertion, which the output budgets and the hold of the inputs cannot absorb.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``in_valid``, ``in_key0``, ``in_value0``, ``in_key1``, ``in_value1``
+     - ``core_clk``
+     - 400 ps
+     -
+   * - ``in_ready``
+     - ``core_clk``
+     -
+     - 400 ps
+   * - ``out_ready``
+     - ``core_clk``
+     - 490 ps
+     -
+   * - ``out_valid``, ``out_entry0``, ``out_entry1``
+     - ``core_clk``
+     -
+     - 490 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 2.0 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     -
+     - 2.0 ns
+   * - ``scan_in[30:0]``, ``scan_out[30:0]``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - ``cfg_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+The chains stay wired in ``func``, so their ends keep the budgets of the partition boundary and of the register port. The reset pins have no budget. Each is bounded to one ``core_clk`` period from the pin to its synchronizer and has no hold check. The minimum delays are 0 at every port, so hold is checked with the chip's data changing no earlier than the mean clock arrival at the port registers. Every port was timed with a ``BUFx4_ASAP7_75t_R`` driving it and a load of 10 fF, and every port that switches has a buffer at its pin.
+
+.. list-table:: Clock insertion at the port registers, ``func``
+   :header-rows: 1
+
+   * - Level and clock
+     - Port registers
+     - Mean arrival at SS, TT and FF (ps)
+     - Widest from the mean at SS (ps)
+     - Run
+   * - ``hagg``, ``core_clk``
+     - 487
+     - 392, 290, 232
+     - 31.4 (limit 47.15)
+     - top-13
+   * - ``hagg``, ``cfg_clk``
+     - 68
+     - 204, 156, 128
+     - 2.9 (limit 250)
+     - top-13
+   * - ``hagg_bucket``, ``core_clk``
+     - 849
+     - 201, 150, 122
+     - 15.3 (limit 47.15)
+     - bucket-04
+
+The arrivals are sign-off's, from the clock pin of the level. The top's tree is balanced against the partitions' insertion, which their Liberty views carry.
+
+.. list-table:: Slack, worst over both modes and the SS, TT and FF corners
+   :header-rows: 1
+
+   * - Timing
+     - Setup, ``func``
+     - Setup, ``shift``
+     - Hold
+     - Run
+   * - ``hagg_bucket`` alone
+     - +138.8 ps
+     - +7.6 ns
+     - +8.5 ps
+     - bucket-04
+   * - ``hagg``, partitions by their Liberty views (estimate)
+     - +25.9 ps
+     - +332 ps
+     - +5.0 ps
+     - top-13
+   * - Both levels flat (``scripts/flat_timing.tcl``)
+     - +25.3 ps
+     - +324 ps
+     - +2.6 ps
+     - top-13
+
+At the ports of ``hagg``, the worst output setup slack in ``func`` was +137.9 ps at SS and the worst output hold slack +50.1 ps at FF (top-13). Paths through the SRAMs rest on their typical views with a derate of 10% at every corner, so their slack is an estimate.
+
+Performance
+-----------
+
+A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, signoff-clean). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-13). No latency from the input pins to the output pins is specified or measured.
+
+Partition
+---------
+
+``hagg_bucket`` is placed only inside ``hagg``, and these notes serve a change of the top. Its 799 signal pins stand on the south edge on M5, in one stretch for each interface, and its supply pins are M6 straps across the core, which the top's M7 straps join. It routes M1 to M6. Every port is on ``core_clk``, with 400 ps outside in either direction in ``func`` and 2.0 ns in ``shift``, counted from the mean clock arrival as at the top. ``rst_n`` is a synchronous reset from the top's reset stage, and it must reach the feed and every partition on the same edge (Plan, Resets). Its chains, insertion and share of the drop are given in the tables above.
+
+What the figures rest on
+------------------------
+
+Sign-off passed every check at both levels, but some checks cover less than the whole block.
+
+* SRAM views. The three SRAMs have typical views only. Timing through them, power and IR drop are therefore estimates, and each macro counts in power at the figure stated for it in the sign-off configuration.
+* DRC. ASAP7 has no sign-off deck, and sign-off runs the flow's KLayout deck on a sample of windows of 10 um. The top's deck ran on 180 of its 900 windows (top-13) and the partition's on 36 of its 99 (bucket-04). Markers of the rules that stock ASAP7 blocks also break were counted and not judged, 377,980 at the top and 15,524 in the partition. The SRAMs have no layout and were checked as their LEF pins. The other windows of the top are first checked by the chip's DRC of the merged GDS.
+* LVS. ASAP7 has no LVS deck either. Sign-off held each cell's layout to its library's and traced the GDS's metal and vias to every pin, supplies included, and found no open or short, but it extracted no device. The SRAMs are black boxes, and at the top each partition was traced to its pins only, its inside having been checked in its own run.
+* Equivalence compared the netlists with the RTL at ``scan_en`` = 0 and ``scan_mode`` = 0 only, and the chains were checked by the scan shift check.
+* The kit has no antenna rules, so no port was checked for antenna, the wires that the chip attaches included.
+* Power activity comes from a simulation without cell delays, so glitch power is left out.
