@@ -142,23 +142,42 @@ $(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/mod
 	@$(call layout,$*,modes,MODE=shift,_shift)
 	@touch $@
 
-# the partition seen from the top: its LEF, and a Liberty view from a session of its own for
-# each corner, all from the routed and extracted layout
-views: abstract
+# each level seen from above: its LEF, and a Liberty view from a session of its own for each
+# corner, all from the routed and extracted layout
+views_of = $(addprefix $(BUILD)/$(1)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
+views: abstract $(call views_of,hagg)
 abstract: $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
 
-$(BUCKET)/abstract/views.stamp: $(BUCKET)/final.odb flow/lib/abstract.tcl constraints/hagg_bucket_func.sdc \
-    constraints/margins.sdc $(LAYOUT_LIB) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+define views_rule
+$(BUILD)/$(1)/abstract/views.stamp: $(BUILD)/$(1)/final.odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl \
+    constraints/$(1)_func.sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=SS,_ss)
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=FF,_ff)
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=TT,_tt)
+endef
+$(foreach block,hagg_bucket hagg,$(eval $(call views_rule,$(block))))
 
-$(BUCKET_LEF) $(BUCKET_LIB_SS) &: $(BUCKET)/abstract/views.stamp
-	@$(call layout,hagg_bucket,abstract,CORNER=SS,_ss)
-
-$(BUCKET_LIB_FF): $(BUCKET)/abstract/views.stamp
-	@$(call layout,hagg_bucket,abstract,CORNER=FF,_ff)
-
-$(BUCKET_LIB_TT): $(BUCKET)/abstract/views.stamp
-	@$(call layout,hagg_bucket,abstract,CORNER=TT,_tt)
+# Each mode's constraints are read on the final layout and written as plain SDC, which is then
+# read alone on the final netlist. Its slack at every corner must equal that under the
+# project's constraints.
+MODES := func shift
+define mode_sdc_rule
+$(BUILD)/$(1)/final/sdc_$(2).stamp: $(BUILD)/$(1)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl \
+    constraints/$(1)_$(2).sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/final/$(1)_$(2).sdc: $(BUILD)/$(1)/final/sdc_$(2).stamp
+	@$$(call layout,$(1),mode_sdc,MODE=$(2),_$(2))
+	@$$(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=project SDC=constraints/$(1)_$(2).sdc,_$(2)_project)
+	@$$(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=handoff SDC=$$@,_$(2)_handoff)
+	@cmp -s $(BUILD)/$(1)/reports/sdc_$(2)_project.rpt $(BUILD)/$(1)/reports/sdc_$(2)_handoff.rpt \
+	  || { diff $(BUILD)/$(1)/reports/sdc_$(2)_{project,handoff}.rpt | head -20; \
+	       echo "$$@: slack differs from that under constraints/$(1)_$(2).sdc"; exit 1; }
+endef
+$(foreach block,hagg_bucket hagg,$(foreach mode,$(MODES),$(eval $(call mode_sdc_rule,$(block),$(mode)))))
 
 # GDS: the routed DEF streamed with the cells' layouts, and at the top the partition's
 PYTHON := $(or $(PYTHON_EXE),python3)
@@ -166,12 +185,20 @@ CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL
 gds: $(BUCKET)/final/hagg_bucket.gds $(TOP)/final/hagg.gds
 pictures: $(BUCKET)/final/hagg_bucket.png $(TOP)/final/hagg.png
 
-# picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) LEF of hardened blocks
+# pin tables of the integration notes
+# The rule takes the final DEFs as they stand, with no stamp, so that it never starts a layout step.
+.PHONY: pins
+pins: $(TOP)/final/hagg.def $(BUCKET)/final/hagg_bucket.def
+	python3 scripts/pin_summary.py --out doc/pins.rst $^
+
+# picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) LEF of hardened blocks, $(5) layers left out
 picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(4))" PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_RESOLUTION=$(3) \
+  PICTURE_HIDDEN_LAYERS="$(5)" \
   QT_QPA_PLATFORM=offscreen timeout $(STEP_TIMEOUT) openroad -no_init -exit flow/lib/picture.tcl \
   > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
 
-# $(1) block, $(2) LEF and GDS of its hardened blocks, $(3) microns a pixel of its picture
+# $(1) block, $(2) LEF and GDS of its hardened blocks, $(3) microns a pixel of its picture, $(4) layers
+# that its picture leaves out
 define gds_rule
 $(BUILD)/$(1)/final/gds.stamp: $(BUILD)/$(1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(2) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
@@ -183,27 +210,57 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.stamp
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
 $(BUILD)/$(1)/final/picture.stamp: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl $(filter %.lef,$(2)) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(3) $(4))
 $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/picture.stamp
-	@$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$(3),$(filter %.lef,$(2)))
+	@$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$(3),$(filter %.lef,$(2)),$(4))
 endef
-$(eval $(call gds_rule,hagg_bucket,,0.05))
-$(eval $(call gds_rule,hagg,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2))
+$(eval $(call gds_rule,hagg_bucket,,0.1))
+$(eval $(call gds_rule,hagg,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
-# what the top and sign-off take from each level; one SPEF serves every corner, as the kit
-# has one set of extraction rules
+# insert latency of the RTL, kept for the hand-off's manifest
+LATENCY := $(BUILD)/checks/insert_latency.json
+$(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \
+    scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py $(KIT_STAMP) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(LATENCY): $(BUILD)/checks/insert_latency.stamp
+	python3 scripts/insert_latency.py --work $(BUILD)/checks/insert_latency --result $@
+
+# What chip integration takes from each level, and a manifest with their checksums, the commit,
+# the run and the figures of sign-off. RUN names the run; the build folder's name by default.
 HANDOFF := $(BUILD)/handoff
-handoff: gds views pictures
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/hagg_bucket $(HANDOFF)/hagg
-	@cp $(BUCKET)/final/hagg_bucket.{gds,def,v,sdc,spef} $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_TT) \
-	  $(BUCKET_LIB_FF) $(HANDOFF)/hagg_bucket/
-	@cp $(TOP)/final/hagg.{gds,def,v,sdc,spef} $(HANDOFF)/hagg/
-	@ls $(HANDOFF)/*
+RUN = $(notdir $(realpath $(BUILD)))
+LEVELS := hagg_bucket hagg
+level_files = $(addprefix $(BUILD)/$(1)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) $(call views_of,$(1))
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call level_files,$(level)))
+SIGNOFF_REPORTS := $(LEVELS:%=$(BUILD)/signoff/%/report.json)
+tree_state = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum)
 
-# sign-off of both levels, then the project's own checks on what they signed off
-signoff: handoff
+$(BUILD)/signoff/%/report.json:
+	@echo "$@ is missing: make signoff writes the reports whose figures the hand-off records"; exit 1
+
+$(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) scripts/kit_setup.py scripts/handoff_manifest.py $(SIGNOFF_REPORTS) \
+    $(LATENCY) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(RUN) $(tree_state))
+$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp
+	@echo "handoff: $(HANDOFF)"
+	@rm -rf $(HANDOFF) $(HANDOFF).new
+	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF).new/$(level); \
+	  cp $(BUILD)/$(level)/final.odb $(HANDOFF).new/$(level)/$(level).odb; \
+	  cp $(call level_files,$(level)) $(HANDOFF).new/$(level)/;)
+	@cp scripts/kit_setup.py $(HANDOFF).new/
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF).new --run "$(RUN)" \
+	  $(SIGNOFF_REPORTS:%=--signoff %) --latency $(LATENCY) --out $(HANDOFF).new/manifest.txt
+	@mv $(HANDOFF).new $(HANDOFF)
+
+handoff: gds views pictures $(HANDOFF)/manifest.txt
+
+# Sign-off of both levels and the project's own checks on what they signed off, then the
+# hand-off, which records sign-off's figures and so comes after it.
+signoff: gds views pictures overflow $(LATENCY)
 	@mkdir -p $(BUILD)/signoff
+	python3 scripts/power_sources.py $(TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of this layout: take $(BUILD)/signoff/hagg_power.toml"; exit 1; }
 	signoff run signoff/hagg_bucket.toml | tee $(BUILD)/signoff/hagg_bucket.log
 	signoff run signoff/hagg.toml | tee $(BUILD)/signoff/hagg.log
 	python3 scripts/check_floorplan.py $(BUCKET)/place.def
@@ -214,14 +271,25 @@ signoff: handoff
 	scripts/scan_shift_sim --top hagg --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
 	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
 	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
-	python3 scripts/insert_latency.py
 	$(call flat_timing)
+	@$(MAKE) --no-print-directory handoff
 
 # console lines of the last sign-off run of each level, for runs/signoff/
 .PHONY: excerpts
 excerpts:
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket.log runs/signoff/hagg_bucket.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg.log runs/signoff/hagg.txt --build $(BUILD)
+
+# the 20-bit count overflow, a bench run too long for the sign-off bench's time budget
+OVERFLOW := $(BUILD)/checks/overflow
+BENCH_FILES := $(shell python3 -c "import json; print(*json.load(open('designs/hagg.json'))['bench']['files'])")
+.PHONY: overflow
+overflow: $(KIT_STAMP)
+	@rm -rf $(OVERFLOW)
+	@python3 scripts/cell_models.py --kit $(KIT) $(OVERFLOW)/clock_gate.sv
+	@printf '%s\n' $(abspath $(TOP_RTL) $(wildcard macros/*.sv) $(OVERFLOW)/clock_gate.sv $(BENCH_FILES)) \
+	  > $(OVERFLOW)/files.f
+	@$(call bench_run,$(OVERFLOW),count overflow,+test=count_overflow +seed=12)
 
 # continuous integration: the partition through placement, its checks, then equivalence
 ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket equivalence-placed-hagg_bucket

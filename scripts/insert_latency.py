@@ -2,6 +2,7 @@
 """Insert latency of every tuple, from the partition input port to the accumulator write-back."""
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -130,7 +131,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--log", type=Path, help="read this run log instead of simulating")
     parser.add_argument("--work", type=Path, default=PROJECT / "build" / "checks" / "insert_latency")
+    parser.add_argument("--result", type=Path, help="write the figures here as JSON when the check passes")
     arguments = parser.parse_args()
+    if arguments.result:
+        arguments.result.unlink(missing_ok=True)
 
     if arguments.log:
         log = arguments.log
@@ -180,6 +184,12 @@ def main():
         print(f"insert_latency: FAIL, {sum(count for latency, count in free.items() if latency > LIMIT)} "
               f"tuples that were not stalled took more than {LIMIT} cycles")
         return 1
+    if arguments.result:
+        figures = {"max_cycles_not_stalled": worst, "max_cycles_stalled": max(held), "limit_cycles": LIMIT,
+                   "tuples_not_stalled": sum(free.values()), "tuples_stalled": sum(held.values()),
+                   "partials": partials}
+        arguments.result.parent.mkdir(parents=True, exist_ok=True)
+        arguments.result.write_text(json.dumps(figures, indent=2) + "\n")
     print("insert_latency: PASS")
     return 0
 

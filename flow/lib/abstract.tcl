@@ -32,5 +32,5 @@ read_spef $build/final/$top.spef
 
 write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_$view.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$top.lef
+  source flow/lib/abstract_lef.tcl
 }

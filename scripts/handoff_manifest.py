@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Manifest of a hand-off folder: every file with its sha256, the commit and run, and the figures
+of sign-off and of the insert latency check."""
+
+import argparse
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+LEVEL_FILES = (".odb", ".gds", ".def", ".lef", ".v", ".spef", "_ss.lib", "_tt.lib", "_ff.lib", "_func.sdc",
+               "_shift.sdc")
+
+
+def fail(message):
+    raise SystemExit(f"handoff_manifest: {message}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def git(*arguments):
+    try:
+        result = subprocess.run(["git", *arguments], cwd=PROJECT, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"git {' '.join(arguments)}: {error}")
+    if result.returncode != 0:
+        fail(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def read_json(path, what):
+    if not path.is_file():
+        fail(f"{path} is missing ({what})")
+    try:
+        return json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path} is not JSON: {error}")
+
+
+def figure(source, table, name):
+    value = table.get(name)
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
+        fail(f"{source} has no figure {name}")
+    return value
+
+
+def level_figures(folder, path):
+    """Figures of one level's sign-off report, which must have judged the DEF and GDS handed off."""
+    report = read_json(path, "written by signoff run")
+    level = report.get("name")
+    if not level or not (folder / level).is_dir():
+        fail(f"{path} is the report of {level!r}, which has no folder in {folder}")
+    if report.get("verdict") != "PASS":
+        fail(f"{path}: sign-off verdict of {level} is {report.get('verdict')!r}, not PASS")
+    inputs = report.get("inputs", {})
+    for suffix in (".def", ".gds"):
+        judged = [digest for name, digest in inputs.items() if name.endswith(f"/final/{level}{suffix}")]
+        if len(judged) != 1:
+            fail(f"{path} names no final {level}{suffix} among its inputs")
+        if judged[0] != sha256(folder / level / f"{level}{suffix}"):
+            fail(f"{path} judged another {level}{suffix} than the one handed off; run sign-off again")
+    table = report.get("figures", {})
+    figures = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            for side in ("setup", "hold"):
+                figures[f"{side} slack {mode} {corner} (ns)"] = figure(path, table, f"{side}_slack_{mode}_{corner}_ns")
+    figures["IR drop (%)"] = figure(path, table, "ir_drop_pct")
+    figures["IR drop (mV)"] = figure(path, table, "ir_drop_mv")
+    figures["throughput, uniform keys (tuples per 1,000 cycles)"] = figure(path, table,
+                                                                        "bench_uniform_tuples_per_kcycle")
+    figures["throughput, sweep every 8,192 tuples (tuples per 1,000 cycles)"] = figure(
+        path, table, "bench_sweep_tuples_per_kcycle")
+    return level, report.get("version", "unknown"), figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--folder", type=Path, required=True, help="hand-off folder, one subfolder a level")
+    parser.add_argument("--signoff", type=Path, action="append", required=True,
+                        help="report.json of one level's sign-off, once for each level")
+    parser.add_argument("--latency", type=Path, required=True, help="result of scripts/insert_latency.py --result")
+    parser.add_argument("--run", required=True, help="name of the run that made the views")
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    folder = arguments.folder
+    if not arguments.run.strip():
+        fail("the run has no name")
+    if not (folder / "kit_setup.py").is_file():
+        fail(f"{folder}/kit_setup.py is missing")
+
+    levels = []
+    versions = set()
+    figures = {}
+    for path in arguments.signoff:
+        level, version, found = level_figures(folder, path)
+        levels.append(level)
+        versions.add(version)
+        figures[level] = found
+    for level in levels:
+        missing = [suffix for suffix in LEVEL_FILES if not (folder / level / f"{level}{suffix}").is_file()]
+        if missing:
+            fail(f"{folder}/{level} lacks {', '.join(level + suffix for suffix in missing)}")
+
+    latency = read_json(arguments.latency, "written by scripts/insert_latency.py --result")
+    worst = figure(arguments.latency, latency, "max_cycles_not_stalled")
+    stalled = figure(arguments.latency, latency, "max_cycles_stalled")
+    limit = figure(arguments.latency, latency, "limit_cycles")
+
+    commit = git("rev-parse", "HEAD").strip()
+    changes = git("status", "--porcelain").splitlines()
+    files = sorted(path for path in folder.rglob("*") if path.is_file() and path != arguments.out)
+
+    width = max(len(name) for name in figures[levels[0]])
+    lines = ["Loviisa-HAGG hand-off", "",
+             f"run: {arguments.run}",
+             f"commit: {commit}",
+             f"tree: {'clean' if not changes else f'{len(changes)} paths differ from the commit'}",
+             f"sign-off: {', '.join(sorted(versions))}", "",
+             "Each level has its database (.odb), GDS, DEF, LEF, netlist (.v), Liberty at SS, TT and FF, and",
+             "SDC of the modes func and shift. Each level's one SPEF serves SS, TT and FF, since the kit has",
+             "one set of extraction rules.", "",
+             "Figures of sign-off", "",
+             f"{'figure':<{width}}  " + "  ".join(f"{level:>12}" for level in levels)]
+    for name in figures[levels[0]]:
+        lines.append(f"{name:<{width}}  " + "  ".join(f"{figures[level][name]:>12g}" for level in levels))
+    lines += ["", f"Insert latency, partition port to write-back: {worst:g} cycles at most for every tuple not "
+              f"stalled (limit {limit:g}), {stalled:g} for stalled tuples.", "",
+              "Files, each line as sha256sum writes it", ""]
+    lines += [f"{sha256(path)}  {path.relative_to(folder)}" for path in files]
+    arguments.out.write_text("\n".join(lines) + "\n")
+    print(f"handoff_manifest: {arguments.out}, {len(files)} files, commit {commit[:12]}"
+          f"{'' if not changes else ' with local changes'}, run {arguments.run}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
