@@ -21,7 +21,7 @@ A beat of one or two tuples enters at the west end of the top. Each key is hashe
    * - Dispatch
      - A 2-to-4 crossbar into four FIFOs of 8 entries of 104 bits (key, value, set), with two writes and one read per cycle. A beat is taken only if both of its tuples fit.
    * - Feed
-     - One credit-based link per partition, registered at both ends, with a repeater stage where the distance needs one. It sends at most one tuple every two cycles, timed to the partition's read slots.
+     - One credit-based link per partition, registered at both ends, with no repeater stage (Feed credits). It sends at most one tuple every two cycles, timed to the partition's read slots.
    * - Partial merge
      - Collects the four partial streams and the spill buffer into the two-lane output.
    * - Sweep engine and victim selector
@@ -40,7 +40,7 @@ A beat of one or two tuples enters at the west end of the top. Each key is hashe
    * - Unit
      - Function
    * - Landing queue
-     - 6 entries headed by the input register. It returns one credit (``lk_credit``) for each tuple taken, and holds more than one tuple only while issue is stalled.
+     - 3 places, the input register and two slots. It returns one credit (``lk_credit``) for each tuple taken, and holds more than one tuple only while issue is stalled.
    * - Issue
      - Starts a table read in even cycles only, and only when the partial queue has room for every tuple in flight.
    * - Bucket table
@@ -112,7 +112,11 @@ Issue stalls for the partial queue reservation and at the start of a sweep. Each
 Feed credits
 ~~~~~~~~~~~~
 
-The feed starts with 6 credits per partition and counts the credits outstanding. Unstalled, the credit loop holds half its length in cycles, because the feed sends one tuple every two cycles. That is 4 credits for the 8-cycle loop of a link without a repeater, and 5 with a repeater stage each way. After a stall the landing queue would stay occupied while the feed goes on at the paced rate, since the feed sends exactly as fast as issue takes, and every later tuple would wait about 6 cycles more. So whenever more credits are outstanding than the unstalled loop holds, the feed stops sending to that partition until all 6 have returned, and then resumes paced sending on the next matching slot. The next tuple then finds the landing queue empty and takes 5 cycles again. The landing queue of 6 entries holds every tuple that the feed can have sent.
+The feed counts the tuples outstanding to each partition. A tuple is outstanding from the cycle in which it stands in the feed's link register until its ``lk_credit`` has been registered back, 4 cycles when issue does not stall, because the link has no repeater stage. The feed sends one tuple every two cycles, so at most 2 are outstanding while issue keeps pace, and a third means that the landing queue is backing up.
+
+After a stall the landing queue would stay occupied while the feed goes on at the paced rate, since the feed sends exactly as fast as issue takes, and every later tuple would wait 2 cycles more for each lost read slot. So when a third tuple is outstanding, the feed stops sending to that partition until every credit has returned, and then resumes paced sending on the next matching slot. The next tuple then finds the landing queue empty and takes 5 cycles again.
+
+At most 3 tuples are outstanding, so the landing queue has 3 places, the input register and two slots, and it cannot overflow. A repeater stage each way would make the loop 6 cycles. The feed's limit would then be 3, with a 3-bit count, and the landing queue would need 4 places.
 
 Sweep, bypass and flush
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,32 +270,32 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-One LEF serves all four copies. The nine macros stand in two rows along the north edge. Each way's key macro is mirrored (MY, pins on its right) and faces its accumulator macro (R0, pins on its left) across an 8 um pin channel, where that way's compare and accumulator select start. The first row holds ways 0 and 1 and the valid macro with its own 8 um channel on its west side, and the second row holds ways 2 and 3. The backs of way 0's accumulator and way 1's key macro abut. The first row's read data crosses the second row on M5. A logic band between the second row and the south edge holds the pipeline, the queues and the sweep output registers.
+One LEF serves all four copies. The nine macros stand in two rows along the north edge. Each way's key macro is mirrored (MY, pins on its right) and faces its accumulator macro (R0, pins on its left) across an 8 um pin channel, where that way's compare and accumulator select start. The first row holds ways 0 and 1 and the valid macro with its own channel on its west side, and the second row holds ways 2 and 3. The backs of way 0's accumulator and way 1's key macro stand 0.24 um apart, which keeps their M4 obstructions at spacing. The first row's read data crosses the second row on M5. A logic band between the second row and the south edge holds the port registers, and the space east of way 3 holds the pipeline, the queues and the sweep output registers.
 
-The first row sets the width: 2 x (16.72 + 8 + 16.72) + 8 + 8.36 = 99.24 um, so the block is 100 um wide. The height follows from the 53% placement utilization at RTL freeze, which counts standard-cell area over the core less the macros.
+The macros set the height. Two rows of 42 um, 0.24 um apart, and a band of 3.78 um for the 799 signal pins' registers make a core 88.02 um high. The width then follows from the 53% placement utilization at RTL freeze, which counts standard-cell area over the core less the macros:
 
-.. list-table:: Partition size
+.. list-table:: Partition size at RTL freeze
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area
-   * - About 2,700 flops at 0.29 um² (landing queue 624, partial queue 512, sweep output 517, pipeline and forwarding about 800, control)
-     - 780 um²
-   * - About 21,300 other instances at 0.10 um²
-     - 2,130 um²
-   * - Standard cells, 24,000 instances
-     - 2,910 um²
-   * - Placement area at 53%
-     - 5,490 um²
+   * - Standard cells at placement: 6,003 cells (2,233 flops) from synthesis, then scan flops, taps and repair
+     - 1,320 um²
+   * - Core less macros at 53%
+     - 2,491 um²
    * - Macros, 8 x 702.2 + 351.1
-     - 5,970 um²
-   * - Core
-     - 11,460 um², 100 x 115 um
+     - 5,969 um²
+   * - Core, 96.120 x 88.020 um
+     - 8,460 um²
+   * - Die, 0.54 um outside the core, 97.200 x 89.100 um
+     - 8,661 um²
 
-The first synthesis gave 6,513 cells (2,552 flops) of 1,103 um², a quarter of the estimate, so the logic band shrank to what the pins and the pipeline need. The core is then set by the macros. The first row is 99.8 um wide with the 8 um pin channels and the 0.24 um gaps that keep the macros' M4 obstructions apart, and the two rows with the logic band below them are 88.0 um high. After scan insertion the cells fill 52.0% of the core less the macros at placement, under the 53% of the specification, because the core cannot shrink below the macro rows.
+The channels take what the width leaves after the macros, 96.12 - 4 x 16.72 - 8.36 - 0.24 = 20.64 um. Each way channel keeps 8 um, because both of its macros bring about 140 pins each into it and it holds that way's compare and accumulate select. The placed density there was 50 to 70% in the 6 um between the halos, and a layout with 6.8 um way channels lost 115 ps of setup slack at global route on the accumulate path. The valid macro's channel serves that macro's 75 signal pins alone and gets the remaining 4.32 um. The three layouts that were compared are in the runs (Partition outline at 53%).
 
-The macro rows take 84 um of the core height, leaving a logic band of 4 um. The 799 signal pins stand on the south edge on M5, grouped by interface: tuple link, partial queue, sweep bus, status, and clock, reset and scan. At one pin every second M5 track (0.048 um pitch) they take about 77 um of the 100 um edge. Routing is M1 to M6. The power grid is M1 rails with M5 and M6 straps, and the supply pins are on M6.
+The plan's first estimate of 24,000 instances gave a core of 100 x 115 um, and the first synthesis replaced it.
+
+The 799 signal pins stand on the south edge on M5, grouped by interface: tuple link, partial queue, sweep bus, status, and clock, reset and scan. Routing is M1 to M6. The power grid is M1 rails with M5 and M6 straps, and the supply pins are on M6.
 
 Top
 ~~~
@@ -421,7 +425,7 @@ The even/odd schedule gives each partition one tuple every two cycles, 0.5 per c
 Verification
 ------------
 
-The reference model (``model/hagg_model.py``) implements the function of Interface for 3 or 4 ways: hash, lookup, lowest free way, set-full partials, overflow of the sum and count, hit-age and heat, fill, victim choice, sweeps and flush. It takes a trigger decision and runs a whole sweep when its caller asks, because the cycle at which a trigger is taken is the RTL's and is not modelled. ``tests/test_model.py`` checks it against cases worked by hand. ``model/gen_cases.py`` writes the tuple files in ``tests/cases`` from fixed seeds, and the model writes their expected partials per partition and the per-key totals. The sum overflows only after 4,097 full-scale values of one key, so the case that tests it is longer than the others. The count cannot overflow in a bench run and is covered by the model's tests alone.
+The reference model (``model/hagg_model.py``) implements the function of Interface for 3 or 4 ways: hash, lookup, lowest free way, set-full partials, overflow of the sum and count, hit-age and heat, fill, victim choice, sweeps and flush. It takes a trigger decision and runs a whole sweep when its caller asks, because the cycle at which a trigger is taken is the RTL's and is not modelled. ``tests/test_model.py`` checks it against cases worked by hand. ``model/gen_cases.py`` writes the tuple files in ``tests/cases`` from fixed seeds, and the model writes their expected partials per partition and the per-key totals. The sum overflows only after 4,097 full-scale values of one key, so the case that tests it is longer than the others. The count overflows only at the 1,048,576th tuple of one key, about 2.1 million cycles. That run takes 46 s in Verilator, more than the 40 s that the sign-off bench allows for all of its runs together, so it is left out of sign-off. ``make overflow`` and ``make signoff`` run it in the simulator, where it takes 5 s.
 
 The self-checking top-level testbench is written from this specification and Interface by another engineer than the RTL's author. It checks every key's count and sum over all partials, swept and flushed entries against the input, and the exact partial sequence of each partition where no sweep runs.
 
@@ -451,6 +455,8 @@ The self-checking top-level testbench is written from this specification and Int
      - Random traffic with sweeps, register traffic and output stalls together.
    * - ``+test=cases``
      - The files of ``tests/cases`` against their expected partials and totals.
+   * - ``+test=count_overflow``
+     - One key in each partition past the 20-bit count, with values below 16 so that the sum cannot overflow first. It checks the overflow partial of each key and its restarted entry at the flush. Run by ``make overflow``, not by sign-off.
 
 The partition carries an assertion that no counted tuple exceeds the insert latency limit, under the rule of Partition pipeline, Insert latency. The insert latency script (``scripts/insert_latency.py``) reports the measured figure. The floorplan check (``scripts/check_floorplan.py``) holds the placed layout and the flow settings to this floorplan and to the scan targets, channel widths included.
 
@@ -468,9 +474,10 @@ Sign-off draws mutants from the RTL and runs the bench on each. The last draw at
 * The clock of one dispatch FIFO entry inverted (``hagg_clock_gate`` at ``u_input.u_dispatch``). The entry's data and enable come only from rising-edge registers, and a slot is written at least two edges after it was read, so the entry loads the same value half a cycle earlier.
 * The spill buffer's empty test stuck at 1 (``hagg_spill``). The flush also waits for the merge, which is busy whenever the spill buffer offers an entry, so the term is redundant at the ports.
 
-The partition's own draw caught 28 of 30 and 17 of 20. Its five survivors are not visible at the top's ports either:
+The partition's own draw caught 29 of 30 and 17 of 20. Its four survivors are not visible at the top's ports either:
 
 * The partial queue's output register loading every cycle (its clock gate's test enable stuck at 1). ``pq_entry`` then differs only while ``pq_valid`` is low, and the top stores it only when ``pq_valid`` is high.
-* A push into a full landing queue. The feed sends with at most two tuples outstanding, so at most three of the six places are ever used.
 * The key macro written on every write-back (two mutants of the allocate term). A hit or an overflow restart writes back the key that its way already holds.
 * ``st_idle`` ignoring the partial on the output flop. The flush's drain check and its first sweep then come one cycle earlier, and the order of swept entries against partials is free.
+
+A push into a full landing queue (the pop term of the push condition stuck at 1) survived while the queue had six places, because only three were ever used. With three places the output stalls of ``+test=stalls`` fill the input register and both slots of every partition, 14 to 18 times each in that run, and the same mutant put in by hand fails ``+test=stalls`` and ``+test=mixed``. The changed condition moved the draw, which no longer holds that mutant.

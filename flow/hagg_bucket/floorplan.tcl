@@ -20,7 +20,7 @@ lassign [size_of $valid] valid_width
 # Macros that abut break the spacing of their own M4 obstructions, so neighbours stand a few
 # tracks apart.
 set way_width [snap_up [expr {2 * $ram_width + $pin_channel + $macro_gap}] $track]
-set core_width [snap_up [expr {2 * $way_width + $pin_channel + $valid_width}] $site_width]
+set core_width [snap_up [expr {2 * $way_width + $valid_channel + $valid_width}] $site_width]
 
 # core height: two macro rows, then a logic band for the placement utilization
 set cell_area 0.0

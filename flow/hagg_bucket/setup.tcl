@@ -15,6 +15,7 @@ set power_layer_resistance {}
 set utilization 0.53
 set core_margin 0.54
 set pin_channel 8.0
+set valid_channel 4.32
 set macro_halo 1.0
 set macro_gap 0.24
 set tap_distance 25

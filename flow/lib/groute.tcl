@@ -8,7 +8,7 @@ foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-global_route -congestion_report_file $build/reports/congestion.rpt {*}$groute_options
+global_route -verbose -congestion_report_file $build/reports/congestion.rpt {*}$groute_options
 estimate_parasitics -global_routing
 set stage groute_before_repair
 source flow/lib/timing_report.tcl
