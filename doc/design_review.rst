@@ -55,7 +55,7 @@ Each fault below was found by working a concrete case through the plan before de
    * - 9
      - The output budget of 943 - 490 - 30 = 423 ps must also hold the clock insertion to the output registers, which the plan left out.
      - minor
-     - Sign-off counts each port budget from the mean clock arrival at the registers and holds port registers to within 30 ps of it, so the insertion cancels out of the budget and an early branch would fail that check. The output registers therefore stay on the balanced tree, next to the south-edge pins (top insertion 391 ps, port skew 32 ps).
+     - Sign-off counts each port budget from the mean clock arrival at the registers and holds port registers to within 47 ps of it (5% of the period), so the insertion cancels out of the budget and an early branch would fail that check. The output registers therefore stay on the balanced tree, next to the south-edge pins (top insertion 391 ps, port skew 32 ps).
      - Sign-off timing of the output delay at SS, and the clock insertion figure
    * - 10
      - The FIFOs (3,328 flops and their steering), four registered sweep buses (2,068 flops), the spill valid mask and the partial registers come to about 14,800 top cells before control and repair, above the estimate of 14,000.

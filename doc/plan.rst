@@ -325,9 +325,9 @@ The strip's height is set by the east-west wires at its worst cuts, east of the 
      -
      - 64.2
 
-Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. With channels of 10 um the row is 450 um long, and the strip runs about 110 um further east under the notch for the spill buffer and output stage, so the first estimate of the outline is about 560 x 165 um (10 + 115 + 40 um high). The strip's cell utilization is low (about 10%), since wires and not cells set its height.
+Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. With four partitions of 97.2 um and channels of 10 um the row ends at x = 438.9 um, and the strip runs 140.8 um further east under the notch for the output stage and the spill buffer. The strip's cell utilization is low (about 10%), since wires and not cells set its height.
 
-The layout confirmed the wire count but not the share of free tracks. A 40 um strip left global routing congested, and the strip is 48 um high, the lowest that routed without congestion (runs, Sweep bus gather and strip height). The partitions' height is set by their two macro rows, so the outline is about 594 x 149 um.
+The layout confirmed the wire count but not the share of free tracks. A 40 um strip left global routing congested, and the strip is 48 um high, the lowest that routed without congestion (runs, Sweep bus gather and strip height). The partitions' height is set by their two macro rows, so the outline is 579.7 x 149.0 um, a bounding box of 86,405 um², of which the notched die covers 72,412 um².
 
 Top routing is M1 to M7, with M7 alone over the partitions. M8 and M9 carry power only. The grid has M1 rails in the strip, M7 straps down to the partitions' M6 supply pins, and an M8/M9 mesh.
 
@@ -378,7 +378,7 @@ Timing budgets
      - 943 - 400 - 30
      - 0.51 ns inside the partition
 
-Sign-off counts every port budget from the mean clock arrival at the registers, so the 423 ps of the output budget hold clock to output and the wire only, and the insertion delay cancels. It also holds the port registers to within 30 ps of that mean, so the output registers stay on the balanced tree rather than an early branch, and sit at the south edge beside the ``out_*`` pins.
+Sign-off counts every port budget from the mean clock arrival at the registers, so the 423 ps of the output budget hold clock to output and the wire only, and the insertion delay cancels. It also holds the port registers to within 5% of the period (47 ps) of that mean, and the clock trees aim for 30 ps, so the output registers stay on the balanced tree rather than an early branch, and sit at the south edge beside the ``out_*`` pins.
 
 Every partition boundary is registered on both sides, so the partition's port budget is one flop and a wire. The partition is constrained with input and output delays of 0.40 ns of the 0.943 ns period at its ports, leaving 0.51 ns inside for the wire to the first flop, or for insertion, clock to output and wire from the last flop. The top's share covers its own flop and its wire to the partition pin.
 
@@ -390,7 +390,7 @@ Every flop but the reset synchronizers is a scan flop. Chains stay in one clock 
 Sizing
 ------
 
-``WAYS`` sets the ways per set, 3 or 4. Four are planned and give 44 macros. Three give 7 macros per partition and 36 in all, with a capacity of 768 entries per partition and the same throughput. The estimates are 24,000 placed instances per partition and 14,000 at the top. The locked cell ceilings are twice these, 48,000 and 28,000. Cells are counted at the first synthesis of each level, and the measured counts are recorded in the runs table. The first synthesis gave 6,513 cells in the partition and 23,577 at the top (22,827 at RTL freeze), against the estimates of 24,000 and 14,000. With four ways, the most that the plan takes, the partition comes nearest its estimate, so ``WAYS`` stays at 4.
+``WAYS`` sets the ways per set, 3 or 4. Four give 44 macros, and three give 7 macros per partition and 36 in all, with a capacity of 768 entries per partition and the same throughput. Four are built. At RTL freeze synthesis gives 5,994 cells (2,233 flops) in the partition and 22,864 at the top, against the locked ceilings of 13,000 and 28,000. Scan flops, taps, the clock trees and repair take the partition to 9,699 placed instances, and the outlines follow from the placed cell area and the macros (Floorplan). The first estimates of 24,000 and 14,000 instances were replaced by the first synthesis.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -404,13 +404,13 @@ The RTL was frozen at the commit named in the README. The outlines that follow f
      - Die (um)
      - Core (um)
    * - ``hagg_bucket``
-     - 100.872 x 89.100
-     - 99.792 x 88.020, 0.54 um inside the die
+     - 97.200 x 89.100
+     - 96.120 x 88.020, 0.54 um inside the die
    * - ``hagg``
-     - 593.568 x 149.040, notched at its northeast corner from x = 452.736 um down to y = 49.680 um
+     - 579.744 x 149.040, notched at its northeast corner from x = 438.912 um down to y = 49.680 um
      - the 48 um strip along the south edge and under the notch, 0.54 um inside the die
 
-The partition's core is set by its macro rows (Floorplan, Partition), and the top's by four partitions 100.872 um wide with 10 um channels, the 48 um strip and the spill buffer under the notch.
+The partition's core is set by its macro rows (Floorplan, Partition), and the top's by four partitions 97.200 um wide with 10 um channels, the 48 um strip and the spill buffer under the notch.
 
 Threshold voltage
 -----------------

@@ -4,8 +4,8 @@ Top runs
 The top took twelve layouts. Three causes stood between the placed design and a clean route:
 repair buffers for crosstalk, a placement strip too thin and too crowded along its north edge,
 and two rule faults in the floorplan and grid. The rows of ``runs.csv`` named ``top-01`` to
-``top-12`` hold the figures. Their area is that of the notched outline; sign-off gives the
-bounding box, 102,569 um2.
+``top-12`` hold the figures. Their area is that of the notched outline; sign-off then gave the
+bounding box of that outline, 102,569 um2.
 
 Crosstalk buffers
 -----------------
@@ -104,7 +104,7 @@ Static drop
 
 The first whole sign-off of the top read 4.30% of static drop on VDD (30.1 mV, limit 2%) at the
 middle of ``u_bucket1``, with the supplies fed along the M9 straps. Of the 340 mW, 328 mW are
-the partitions', which enter the top's grid through the M7 straps that land on their M6 pins::
+the SRAM macros', most of them the partitions', which enter the top's grid through the M7 straps that land on their M6 pins::
 
    fail drop/VDD: 4.3024 % (at most 2), 30.1 mV at u_bucket1 (171.396, 118.764)
 

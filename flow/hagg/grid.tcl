@@ -9,7 +9,9 @@ cell_grid M9
 # static drop at their middle was 4.3%, over the 2% limit.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 4.32 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+# The M9 pitch divides the bump pitch of 50 um eight times, and its offset puts three straps of
+# its own rail under every 16 um pad of either rail, whatever the die's width.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.023
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -24,7 +24,7 @@ set tap_distance 25
 set place_density 0.62
 set place_options {}
 
-# clock tree: sign-off holds port registers to 30 ps of the mean arrival
+# clock tree: port registers within 30 ps of the mean arrival, inside sign-off's 47 ps (5% of the period)
 set clock_skew_limit 30
 
 # repair after the tree: setup at SS, hold at SS and FF
