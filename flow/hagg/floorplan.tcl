@@ -10,19 +10,19 @@ lassign [size_of [lindex $banks 0 1]] bank_width bank_height
 
 # partitions in one row on the strip, u_bucket0 to u_bucket3 from west to east
 set partition_x {}
-set x [snap_up $channel $grid_step]
+set x [snap_up $west_channel $grid_step]
 foreach entry $partitions {
   lappend partition_x $x
   set x [snap_down [expr {$x + $partition_width + $channel}] $grid_step]
 }
 set notch_x $x
-set die_top [snap_up [expr {$strip_top + $partition_height + $channel}] 2.16]
+set die_top [snap_up [expr {$strip_top + $partition_height + $edge_channel}] 2.16]
 
 # under the notch: the output stage, then the spill buffer in four pairs, each pair's pins
 # facing across a channel
 set pair_width [snap_up [expr {2 * $bank_width + $spill_channel}] $grid_step]
 set spill_x [snap_up [expr {$notch_x + $output_stage_width}] $grid_step]
-set die_right [snap_up [expr {$spill_x + 4 * $pair_width + $channel}] $grid_step]
+set die_right [snap_up [expr {$spill_x + 4 * $pair_width + $edge_channel}] $grid_step]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, notch from x %.3f y %.3f" \
   $partition_width $partition_height $die_right $die_top $notch_x $strip_top]
 

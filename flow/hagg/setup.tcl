@@ -15,7 +15,13 @@ set groute_options {-critical_nets_percentage 0}
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # floorplan
-set channel 10.0
+# The partitions stand 100.656 um apart, about two bump pitches, so that the middle of each lies
+# 10 to 15 um from a bump column of either rail. Sign-off reads a partition's drop at the middle
+# of its supply pins, and with 10 um channels the middles of u_bucket2 and u_bucket3 fell
+# halfway between VSS columns.
+set west_channel 11.664
+set channel 3.456
+set edge_channel 10.0
 set strip_height 48.0
 set output_stage_width 30.0
 set spill_channel 8.0
