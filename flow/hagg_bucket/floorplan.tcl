@@ -61,7 +61,21 @@ foreach way {0 1 2 3} {
   place_macro -macro_name [[dict get $key $way] getName] -location [list $key_x $y] -orientation MY -exact
   place_macro -macro_name [[dict get $accumulator $way] getName] -location [list $accumulator_x $y] -orientation R0 -exact
 }
+# The grid's M5 straps are joined to the macro's M4 supply bars by vias under each strap. Near
+# the pin edge those vias break the M4 spacing to the pins, so the pin edge keeps 0.5 um from
+# every strap, and the macro moves west off the core's edge until it does.
 set valid_x [snap_down [expr {$core_x1 - $valid_width}] $track]
+proc strap_distance {x} {
+  set distance inf
+  foreach offset $::m5_strap_offsets {
+    set phase [expr {fmod($x - $::core_x0 - $offset, $::m5_strap_pitch)}]
+    set distance [expr {min($distance, $phase, $::m5_strap_pitch - $phase)}]
+  }
+  return $distance
+}
+while {[strap_distance $valid_x] < 0.5} {
+  set valid_x [expr {$valid_x - $track}]
+}
 place_macro -macro_name [$valid getName] -location [list $valid_x $first_row_y] -orientation R0 -exact
 
 # signal pins on the south edge, one stretch per interface, west to east
