@@ -3,32 +3,32 @@ hagg,bench_sweep_tuples_per_kcycle,1699
 hagg,bench_uniform_tuples_per_kcycle,1747
 hagg,bench_workload_end_ns,13467
 hagg,bench_workload_start_ns,2151
-hagg,cell_area_um2,5889.71
+hagg,cell_area_um2,5787.25
 hagg,core_area_um2,26926.3
 hagg,die_area_um2,82735.1
 hagg,excepted_endpoints,472
 hagg,exceptions,13
-hagg,hold_slack_ns,0.004839
+hagg,hold_slack_ns,0.00446
 hagg,max_delays_ns,8.943
 hagg,period_ns,0.943
-hagg,power_mw,339.582
-hagg,setup_slack_ns,0.069916
-hagg,synth_cells,22864
+hagg,power_mw,339.129
+hagg,setup_slack_ns,0.084136
+hagg,synth_cells,22878
 hagg,timed_endpoints,39219
-hagg,wire_length_um,733401
+hagg,wire_length_um,739999
 hagg_bucket,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket,bench_workload_end_ns,13467
 hagg_bucket,bench_workload_start_ns,2151
-hagg_bucket,cell_area_um2,1478.6
+hagg_bucket,cell_area_um2,1476.31
 hagg_bucket,core_area_um2,8460.48
 hagg_bucket,die_area_um2,8660.52
 hagg_bucket,excepted_endpoints,0
 hagg_bucket,exceptions,2
-hagg_bucket,hold_slack_ns,0.007039
+hagg_bucket,hold_slack_ns,0.004735
 hagg_bucket,period_ns,0.943
-hagg_bucket,power_mw,64.1852
-hagg_bucket,setup_slack_ns,0.20715
+hagg_bucket,power_mw,64.1342
+hagg_bucket,setup_slack_ns,0.207709
 hagg_bucket,synth_cells,5994
 hagg_bucket,timed_endpoints,11594
-hagg_bucket,wire_length_um,116915
+hagg_bucket,wire_length_um,112139
