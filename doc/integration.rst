@@ -1,9 +1,9 @@
 Integration
 ===========
 
-The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its GDS, DEF, netlist, SPEF and SDC to ``build/handoff/hagg``. No LEF or Liberty view of ``hagg`` is written, so the pin positions and clock insertion that such views would carry are given here. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
+The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the whole block with the partitions' views inside, each written in a session of its own corner from constraints without a port driver. Their arcs are those of the block's own timing, which matches flat timing within the margins given in Port timing. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
 
-Every figure below names the run of ``runs/runs.csv`` that it comes from. Runs top-13 and bucket-04 are the layouts that sign-off passed, ``runs/signoff.csv`` holds the figures that it recorded, and run signoff-clean rebuilt both levels from a clean checkout and reproduced them.
+Every figure below names the run of ``runs/runs.csv`` that it comes from. Runs top-17 and bucket-09 are the layouts that sign-off passed, ``runs/signoff.csv`` holds the figures that it recorded, and the run of release 1.0 rebuilt both levels from a clean checkout and reproduced them.
 
 Outline
 -------
@@ -15,21 +15,21 @@ Pins
 
 Every signal pin of ``hagg`` is on the west or the south edge, and none is on the north or east edges or on the edges of the notch. The tuple input, the register port, ``cfg_clk`` and both resets enter the west edge on M4 at the end of the strip. The partial output leaves the south edge on M5 below the output stage, which is under the notch. ``core_clk`` enters the middle of the south edge. The scan ports of the chains through each partition stand on the south edge below that partition, and ``scan_en``, ``scan_mode`` and the ports of the top's own chains stand at the west end of the south edge, together with those of ``u_bucket0``. Bits 31 to 24 of ``reg_wdata`` are read by nothing and were placed apart from the rest of the register port.
 
-The tables below are written by ``scripts/pin_summary.py`` from each level's final DEF, at present those of runs top-13 and bucket-04. ``make pins`` writes them again from the build without starting any layout step, and it stops on a missing DEF or on a pin that lies on no edge of the die.
+The tables below are written by ``scripts/pin_summary.py`` from each level's final DEF, at present those of runs top-17 and bucket-09. ``make pins`` writes them again from the build without starting any layout step, and it stops on a missing DEF or on a pin that lies on no edge of the die.
 
 .. include:: pins.rst
 
 Layers over the block
 ---------------------
 
-``hagg`` uses every metal layer of the kit from M1 to M9. Its signals are routed on M2 to M7, and M7 alone crosses the partitions, which use M1 to M6 inside. M8 and M9 carry only the supply mesh, whose straps are 2.0 um wide and alternate between the rails every 3.0 um, so they leave no free tracks. The chip therefore routes no wire across the block. Above it the chip uses only V9 and the Pad layer, for the bumps that land on the M9 supply straps. The notch is outside the die and free to the chip.
+``hagg`` uses every metal layer of the kit from M1 to M9. Its signals are routed on M2 to M7, and M7 alone crosses the partitions, which use M1 to M6 inside. M8 and M9 carry only the supply mesh, whose straps are 2.0 um wide and alternate between the rails every 3.0 um on M8 and every 3.125 um on M9, so they leave no free tracks. The chip therefore routes no wire across the block. Above it the chip uses only V9 and the Pad layer, for the bumps that land on the M9 supply straps. The notch is outside the die and free to the chip.
 
 Supplies and IR drop
 --------------------
 
 ``VDD`` and ``VSS`` are pins on every M9 strap of the block (Pins), and the straps at the notch end at the top of the strip. The supply is 0.7 V at the typical corner, where power and drop are taken.
 
-Sign-off fed each rail as the chip's bumps would (``scripts/power_sources.py``, and runs, Top IR drop through the bump array). The bumps stand 50 um apart in x and in y, and each is a pad of 16 um that joins every M9 strap of its rail below it. The ``VDD`` bumps stand at x = 25 + 50n um and the ``VSS`` bumps at x = 50 + 50n um, so the two rails are staggered by half a pitch, and both stand at y = 25 + 50n um from the die origin. Each bump becomes ideal feed points 4 um apart along every strap under its pad, 400 points on ``VDD`` and 380 on ``VSS`` in top-13. A bump array over the block that is sparser or placed otherwise needs the analysis again, and the drop in the chip's bumps and package is not included.
+Sign-off fed each rail as the chip's bumps would (``scripts/power_sources.py``, and runs, Top IR drop through the bump array). The bumps stand 50 um apart in x and in y, and each is a pad of 16 um that joins every M9 strap of its rail below it. The ``VDD`` bumps stand at x = 25 + 50n um and the ``VSS`` bumps at x = 50 + 50n um, so the two rails are staggered by half a pitch, and both stand at y = 25 + 50n um from the die origin. The M9 straps stand at 6.25 um, an eighth of the bump pitch, so that each pad lands on three straps of its rail, and the partitions stand about two bump pitches apart, so that the middle of each lies 10 to 15 um from a bump column of either rail. Each bump becomes ideal feed points 4 um apart along every strap under its pad, 405 points on ``VDD`` and 400 on ``VSS`` in top-17. The chip's bump array must stand at these positions relative to the die origin. One that is sparser or placed otherwise needs the analysis again, and the drop in the chip's bumps and package is not included.
 
 The static drop allowed per rail is 3%, shared as 1% inside a partition and 2% at the top. The partition's drop is taken from ideal supplies at its M6 pins, and the top's reaches down to those pins, so the two add.
 
@@ -43,21 +43,21 @@ The static drop allowed per rail is 3%, shared as 1% inside a partition and 2% a
      - Run
    * - ``hagg_bucket``
      - 1%
-     - 0.37% (2.6 mV)
-     - 0.37% (2.6 mV)
-     - bucket-04
+     - 0.52% (3.7 mV)
+     - 0.55% (3.9 mV)
+     - bucket-09
    * - ``hagg``
      - 2%
-     - 1.67% (11.7 mV)
-     - 1.90% (13.3 mV)
-     - top-13
+     - 1.71% (12.0 mV)
+     - 1.48% (10.4 mV)
+     - top-17
    * - Sum
      - 3%
-     - 2.04%
-     - 2.27%
+     - 2.23%
+     - 2.03%
      -
 
-The top's analysis counts each partition at the power of its own run, 64.3 mW (bucket-04), and the block draws 340.6 mW in all (top-13). Both figures rest on the SRAMs' typical views and stated powers, so they are estimates.
+The top's analysis counts each partition at the power of its own run, 64.1 mW (bucket-09), and the block draws 339.1 mW in all (top-17). Both figures rest on the SRAMs' typical views and stated powers, so they are estimates.
 
 Clocks
 ------
@@ -118,27 +118,27 @@ In ``shift`` the tester holds ``scan_en`` and ``scan_mode`` high, drives the sca
    * - 4n to 4n + 3, for n = 0 to 3
      - ``u_bucketn``
      - ``core_clk``
-     - 638 each
-     - no
-     - bucket-04
+     - 559 on bit 4n, 558 on the others
+     - on bit 4n
+     - bucket-09
    * - 16 to 29
      - top
      - ``core_clk``
      - 599 each
      - yes
-     - top-13
+     - top-17
    * - 30
      - top
      - ``core_clk``
      - 598
      - no
-     - top-13
+     - top-17
    * - 31
      - top
      - ``cfg_clk``
      - 74
      - no
-     - top-13
+     - top-17
 
 ASAP7's scan flop has only an inverted output, so a chain of an odd number of flops returns its data inverted. The chains are stitched by location after placement, so their lengths and order can change with every layout. The reset synchronizers' asynchronous flops are the only flops on no chain.
 
@@ -218,20 +218,20 @@ The chains stay wired in ``func``, so their ends keep the budgets of the partiti
      - Widest from the mean at SS (ps)
      - Run
    * - ``hagg``, ``core_clk``
-     - 487
-     - 392, 290, 232
-     - 31.4 (limit 47.15)
-     - top-13
+     - 486
+     - 374, 277, 223
+     - 17.1 (limit 47.15)
+     - top-17
    * - ``hagg``, ``cfg_clk``
-     - 68
-     - 204, 156, 128
-     - 2.9 (limit 250)
-     - top-13
+     - 69
+     - 226, 172, 140
+     - 5.0 (limit 250)
+     - top-17
    * - ``hagg_bucket``, ``core_clk``
-     - 849
-     - 201, 150, 122
-     - 15.3 (limit 47.15)
-     - bucket-04
+     - 843
+     - 196, 146, 118
+     - 41.3 (limit 47.15)
+     - bucket-09
 
 The arrivals are sign-off's, from the clock pin of the level. The top's tree is balanced against the partitions' insertion, which their Liberty views carry.
 
@@ -244,27 +244,27 @@ The arrivals are sign-off's, from the clock pin of the level. The top's tree is 
      - Hold
      - Run
    * - ``hagg_bucket`` alone
-     - +138.8 ps
-     - +7.6 ns
-     - +8.5 ps
-     - bucket-04
+     - +207.7 ps
+     - +7.66 ns
+     - +4.7 ps
+     - bucket-09
    * - ``hagg``, partitions by their Liberty views (estimate)
-     - +25.9 ps
-     - +332 ps
-     - +5.0 ps
-     - top-13
+     - +84.1 ps
+     - +213 ps
+     - +4.5 ps
+     - top-17
    * - Both levels flat (``scripts/flat_timing.tcl``)
      - +25.3 ps
      - +324 ps
      - +2.6 ps
-     - top-13
+     - top-17
 
-At the ports of ``hagg``, the worst output setup slack in ``func`` was +137.9 ps at SS and the worst output hold slack +50.1 ps at FF (top-13). Paths through the SRAMs rest on their typical views with a derate of 10% at every corner, so their slack is an estimate.
+At the ports of ``hagg``, the worst output setup slack in ``func`` was +154.4 ps at SS (a ``scan_out`` bit) and the worst output hold slack +49.6 ps at FF (top-17). Paths through the SRAMs rest on their typical views with a derate of 10% at every corner, so their slack is an estimate.
 
 Performance
 -----------
 
-A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, signoff-clean). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-13). No latency from the input pins to the output pins is specified or measured.
+A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, release 1.0). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-17). No latency from the input pins to the output pins is specified or measured.
 
 Partition
 ---------
@@ -277,7 +277,7 @@ What the figures rest on
 Sign-off passed every check at both levels, but some checks cover less than the whole block.
 
 * SRAM views. The three SRAMs have typical views only. Timing through them, power and IR drop are therefore estimates, and each macro counts in power at the figure stated for it in the sign-off configuration.
-* DRC. ASAP7 has no sign-off deck, and sign-off runs the flow's KLayout deck on a sample of windows of 10 um. The top's deck ran on 180 of its 900 windows (top-13) and the partition's on 36 of its 99 (bucket-04). Markers of the rules that stock ASAP7 blocks also break were counted and not judged, 377,980 at the top and 15,524 in the partition. The SRAMs have no layout and were checked as their LEF pins. The other windows of the top are first checked by the chip's DRC of the merged GDS.
+* DRC. ASAP7 has no sign-off deck, and sign-off runs the flow's KLayout deck on a sample of windows of 10 um. The top's deck ran on 168 of its 840 windows (top-17) and the partition's on 36 of its 90 (bucket-09). Markers of the rules that stock ASAP7 blocks also break were counted and not judged, 352,510 at the top and 16,116 in the partition. A sample of the top once found an M4 spacing fault at the pin edge of a partition's valid macro that the partition's own sample had missed (runs, Partition outline at 53%), so a fault inside a partition can lie in windows that neither sample drew. The release's further draws of the top are recorded in ``runs/release.rst``. The SRAMs have no layout and were checked as their LEF pins. The other windows of the top are first checked by the chip's DRC of the merged GDS.
 * LVS. ASAP7 has no LVS deck either. Sign-off held each cell's layout to its library's and traced the GDS's metal and vias to every pin, supplies included, and found no open or short, but it extracted no device. The SRAMs are black boxes, and at the top each partition was traced to its pins only, its inside having been checked in its own run.
 * Equivalence compared the netlists with the RTL at ``scan_en`` = 0 and ``scan_mode`` = 0 only, and the chains were checked by the scan shift check.
 * The kit has no antenna rules, so no port was checked for antenna, the wires that the chip attaches included.

@@ -291,7 +291,7 @@ The macros set the height. Two rows of 42 um, 0.24 um apart, and a band of 3.78 
    * - Die, 0.54 um outside the core, 97.200 x 89.100 um
      - 8,661 um²
 
-The channels take what the width leaves after the macros, 96.12 - 4 x 16.72 - 8.36 - 0.24 = 20.64 um. Each way channel keeps 8 um, because both of its macros bring about 140 pins each into it and it holds that way's compare and accumulate select. The placed density there was 50 to 70% in the 6 um between the halos, and a layout with 6.8 um way channels lost 115 ps of setup slack at global route on the accumulate path. The valid macro's channel serves that macro's 75 signal pins alone and gets the remaining 4.32 um. The three layouts that were compared are in the runs (Partition outline at 53%).
+The channels take what the width leaves after the macros, 96.12 - 4 x 16.72 - 8.36 - 0.24 = 20.64 um. Each way channel keeps 8 um, because both of its macros bring about 140 pins each into it and it holds that way's compare and accumulate select. The placed density there was 50 to 70% in the 6 um between the halos, and a layout with 6.8 um way channels lost 115 ps of setup slack at global route on the accumulate path. The valid macro's channel serves that macro's 75 signal pins alone and gets the remaining 4.32 um. The macro then steps 0.672 um west off the core's edge, so that its pin edge stands 0.5 um from every M5 strap of the grid, whose vias to the macro's supply bars would otherwise crowd its M4 pins. The three layouts that were compared are in the runs (Partition outline at 53%).
 
 The plan's first estimate of 24,000 instances gave a core of 100 x 115 um, and the first synthesis replaced it.
 
@@ -325,9 +325,9 @@ The strip's height is set by the east-west wires at its worst cuts, east of the 
      -
      - 64.2
 
-Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. With four partitions of 97.2 um and channels of 10 um the row ends at x = 438.9 um, and the strip runs 140.8 um further east under the notch for the output stage and the spill buffer. The strip's cell utilization is low (about 10%), since wires and not cells set its height.
+Over placed cells about 40% of these tracks are free for through wires, the rest going to pin access, local nets and vias to the vertical layers. That gives 25.7 tracks per um, and 1,050 wires need 41 um. The spill buffer macros are 33.6 um high and need a halo above and below. The strip is therefore about 40 um high. The partitions stand 100.656 um apart, with channels of 3.456 um between them and 11.664 um at the west edge, so that the middle of each lies 10 to 15 um from a bump column of either rail (Power and IR drop). The row ends at x = 414.3 um, and the strip runs 140.8 um further east under the notch for the output stage and the spill buffer. The strip's cell utilization is low (about 10%), since wires and not cells set its height.
 
-The layout confirmed the wire count but not the share of free tracks. A 40 um strip left global routing congested, and the strip is 48 um high, the lowest that routed without congestion (runs, Sweep bus gather and strip height). The partitions' height is set by their two macro rows, so the outline is 579.7 x 149.0 um, a bounding box of 86,405 um², of which the notched die covers 72,412 um².
+The layout confirmed the wire count but not the share of free tracks. A 40 um strip left global routing congested, and the strip is 48 um high, the lowest that routed without congestion (runs, Sweep bus gather and strip height). The partitions' height is set by their two macro rows, so the outline is 555.1 x 149.0 um, a bounding box of 82,735 um², of which the notched die covers 68,742 um².
 
 Top routing is M1 to M7, with M7 alone over the partitions. M8 and M9 carry power only. The grid has M1 rails in the strip, M7 straps down to the partitions' M6 supply pins, and an M8/M9 mesh.
 
@@ -347,7 +347,7 @@ Power and IR drop
      - 8 ``fakeregfile_128x64`` at 3 mW
      - 24 mW
 
-The static drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, because the drop through the top's grid to a partition's M6 pins adds to the drop inside it. Each level is checked with its own share, a partition with its own power, macros included. Sign-off feeds each rail at points on the M9 straps 50 um apart, standing in for the chip's bump array. The logic power comes from the activity of the workload run.
+The static drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, because the drop through the top's grid to a partition's M6 pins adds to the drop inside it. Each level is checked with its own share, a partition with its own power, macros included. Sign-off feeds each rail through a bump array that stands in for the chip's. The bumps are 50 um apart in both directions, the VDD and VSS columns staggered by 25 um, and each bump is a 16 um pad that joins the M9 straps of its rail beneath it. The M9 straps stand at 6.25 um, an eighth of the bump pitch, so that every pad lands on three straps of its rail. Sign-off reads a partition's drop at the middle of its supply pins, so the partitions stand about two bump pitches apart and each middle lies 10 to 15 um from a bump column of either rail. The logic power comes from the activity of the workload run.
 
 Timing budgets
 --------------
@@ -407,10 +407,10 @@ The RTL was frozen at the commit named in the README. The outlines that follow f
      - 97.200 x 89.100
      - 96.120 x 88.020, 0.54 um inside the die
    * - ``hagg``
-     - 579.744 x 149.040, notched at its northeast corner from x = 438.912 um down to y = 49.680 um
+     - 555.120 x 149.040, notched at its northeast corner from x = 414.288 um down to y = 49.680 um
      - the 48 um strip along the south edge and under the notch, 0.54 um inside the die
 
-The partition's core is set by its macro rows (Floorplan, Partition), and the top's by four partitions 97.200 um wide with 10 um channels, the 48 um strip and the spill buffer under the notch.
+The partition's core is set by its macro rows (Floorplan, Partition), and the top's by four partitions 97.200 um wide, 100.656 um apart, the 48 um strip and the spill buffer under the notch.
 
 Threshold voltage
 -----------------

@@ -119,3 +119,48 @@ bucket-07 routed without markers. Its figures from sign-off (commit named in the
 The die of 8,660.5 um² is within the goal of 8,934 um². The layout picture of the partition
 (``runs/hagg_bucket.png``) shows the 4.32 um channel west of the valid macro. The floorplan
 check now holds placed utilization to 53% within half a point.
+
+Valid macro's pin edge
+----------------------
+
+The top's sign-off of the new outline (top-16) sampled one DRC window over the valid macro's pin
+edge in ``u_bucket0`` and found the M4 spacing rule broken there, a rule that stock blocks keep::
+
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (99.96, 136.61) in hagg,
+     (100.00, 136.61) in hagg; stock blocks have none
+
+The partition's own sign-off had passed, because its deck ran on 36 of its 90 windows and none
+of them covered that edge. The deck, run on a strip along the edge of the partition's GDS alone,
+found 5 such markers in bucket-07 and none in bucket-04. With the 4.32 um channel the valid macro
+stands flush with the core's east edge at x = 88.272 um, and one of the partition's M5 straps
+runs at x = 88.332 um, 0.06 um inside the macro. The grid joins that strap to the macro's M4
+supply bars with a via wherever they cross, and each via's M4 stood 37 nm from one of the macro's
+M4 pins. In bucket-04 the nearest strap stood 0.49 um inside the macro.
+
+The valid macro now steps west off the core's edge until its pin edge is 0.5 um from every M5
+strap, which puts it at x = 87.600 um. The core and the placed utilization are unchanged. The
+same check of the edge found no marker of M4.S.2 (bucket-09), and both levels then passed
+sign-off (bucket-09, top-17).
+
+.. list-table:: Partition with the valid macro moved
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Drop, worst rail
+     - Port skew (ps, limit 47.15)
+   * - bucket-07
+     - +207.2
+     - +7.0
+     - 0.37%
+     - 11.3
+   * - bucket-09
+     - +207.7
+     - +4.7
+     - 0.55%
+     - 41.3
+
+The drop and the port skew both rose with the changed layout and stay within their limits, the
+port skew with less room than before. The DRC samples of both levels still leave most windows
+unchecked.

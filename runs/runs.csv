@@ -21,3 +21,13 @@ top-11,hagg,final,76.2,0,5.1,0,0,88576,ad06e9d,M7 straps at 4.32 um and M8 and M
 top-12,hagg,final,65.5,0,6.3,0,0,74473,33ef711,sweep gather RTL and 48 um strip with the M7 4.32 um and M8/M9 8.0 um grid; sign-off drop 1.31%; shift fails on core_rst_n into cfg_clk (constraints)
 top-13,hagg,final,17.8,0,6.5,0,0,74473,a69e114,M8/M9 straps 2.0 um at 6.0 um pitch; bump-array feed (16 um pads 50 um apart); sign-off drop 1.90% (limit 2%); shift constraints fixed
 signoff-clean,both,signoff,25.9,0,5.0,0,0,88465,8e49bda,make signoff from a clean checkout: SIGNOFF PASS at both levels with the recorded figures reproduced; own scripts pass; 20 min 44 s
+bucket-05,hagg_bucket,groute,144.6,0,8.8,0,,8988,c7a0c77,landing queue of 3 places; old outline with 8 um channels; placed utilization 0.469
+bucket-06,hagg_bucket,groute,71.5,0,8.7,0,,8656,c7a0c77,all three channels 6.77 um; utilization 0.530; 7.6% of the die above 100% of tracks
+bucket-07,hagg_bucket,groute,187.0,0,9.1,0,,8661,c7a0c77,way channels 8 um and valid channel 4.32 um; utilization 0.530; 7.9% above 100%; taken
+bucket-08,hagg_bucket,groute,118.5,0,8.5,0,,8665,c7a0c77,way channels 6 um and valid channel 8.39 um; utilization 0.529; 5.9% above 100%
+bucket-07,hagg_bucket,final,207.2,0,7.0,0,0,8661,e049ad8,sign-off on the 53% outline: SIGNOFF PASS with the figures recorded; 64.2 mW
+top-14,hagg,final,52.6,0,6.2,0,0,86405,e049ad8,top on the 53% partition; sign-off: IR drop on VSS 2.09% (limit 2%) at u_bucket3
+top-15,hagg,final,28.8,0,6.6,0,0,86405,f28e0a6,M9 straps at 6.25 um under the bump pads; VSS drop 2.08%; one port register 53 ps from the mean (limit 47); flow's slack
+top-16,hagg,final,69.9,0,4.8,0,2,82735,86e6a70,partitions 100.656 um apart; drop 1.71% VDD and 1.48% VSS; DRC M4.S.2 at the valid macro's pin edge (2 markers)
+bucket-09,hagg_bucket,final,207.7,0,4.7,0,0,8661,759ae01,valid macro 0.5 um from the M5 straps; no M4.S.2 along its edge; SIGNOFF PASS
+top-17,hagg,final,84.1,0,4.5,0,0,82735,759ae01,top on bucket-09; SIGNOFF PASS at both levels; recorded

@@ -40,3 +40,72 @@ The partitions draw 257 mW of the top's 340 mW, and their current reaches their 
      - within 1.90%
 
 The flow's own setup slack fell from +42 ps to +17.8 ps at top-13, because placement and repair drew differently, and sign-off's figure is recorded in ``runs/signoff.csv``. The drop rests on the typical-only SRAM views and on the partitions' power from their own run, so it is an estimate.
+
+Narrower die
+------------
+
+The partition's 53% outline (runs, Partition outline at 53%) took 13.8 um out of the top's
+width, and the notch moved west from x = 452.736 to 438.912 um. The first sign-off of the new top
+(top-14) stopped on its feed points, which still stood on the old straps::
+
+   error drop/VSS: power.sources: ['M9', 448.54, 67.0] lies on no wire of VSS
+
+With the points written again from the new layout, the drop failed on VSS::
+
+   fail drop/VSS: 2.0926 % (at most 2), 14.6 mV at u_bucket3 (380.376, 94.62)
+
+The partitions' VSS drop rose from west to east, 7.7, 11.9, 14.0 and 14.6 mV, while VDD stayed
+near 9.8 mV at all four. At a strap pitch of 6.0 um and a bump pitch of 50 um, a 16 um pad meets
+two or three straps of its rail depending on where the strap grid happens to fall. With the new
+die width the VSS pads over ``u_bucket2`` and ``u_bucket3`` met two straps each (20 points per
+pad column against 40 further west), and the VSS pad at x = 450 um, which had reached the old
+die's edge, now stands in the notch.
+
+The M9 straps now stand at 6.25 um, an eighth of the bump pitch, with an offset that puts three
+straps of its own rail under every pad of either rail, whatever the die's width. The feed points
+rose from 400 to 445 on VDD and from 355 to 405 on VSS (top-15), but the drop hardly moved::
+
+   fail drop/VSS: 2.0753 % (at most 2), 14.5 mV at u_bucket3 (380.376, 94.62)
+
+So the strap count under the pads was not the cause. Sign-off reads each partition's drop at one
+node, the middle of its supply pins (``u_bucket3`` at x = 380.376 um), and the partitions' VSS
+drop followed the distance from that middle to the nearest VSS bump column: 9 um for
+``u_bucket0`` (7.7 mV), 16 um for ``u_bucket1`` (11.9 mV), 23 and 20 um for ``u_bucket2`` and
+``u_bucket3`` (14.0 and 14.6 mV). Their VDD columns were 2 to 16 um away, and VDD stayed near
+9.8 mV. With 10 um channels the partitions stood 107.2 um apart, so their middles drifted 7.2 um
+a partition against the 50 um bump array.
+
+The partitions now stand 100.656 um apart, about two bump pitches, with channels of 3.456 um and
+11.664 um at the west edge, so that every middle lies 10 to 12 um from a VSS column and 13 to
+15 um from a VDD column (top-16). The channels carry only the M7 straps and no cells, and the die
+narrows to 555.120 um. The other layout checks of top-15 passed but one: a spill buffer mask
+register on an output path stood 53 ps after the mean clock arrival at the port registers
+(limit 47 ps), a draw of that layout's tree, which top-16 replaced.
+
+.. list-table:: Top drop on the narrower die
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - VDD drop
+     - VSS drop
+   * - top-14
+     - 53% partition, feed points written again
+     - passed
+     - 2.09% (fail)
+   * - top-15
+     - M9 straps at 6.25 um
+     - passed
+     - 2.08% (fail)
+   * - top-16
+     - partitions 100.656 um apart
+     - 1.71%
+     - 1.48%
+   * - top-17
+     - the same, with the valid macro moved inside the partition
+     - 1.71%
+     - 1.48%
+
+The VDD figures of top-14 and top-15 were not kept, since their runs' folders were reused. With
+the partition's own 0.55% (bucket-09) the worst rail adds up to 2.23% of the 3% budget. The drop
+rests on the typical-only SRAM views and is an estimate.

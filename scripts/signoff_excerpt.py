@@ -31,6 +31,10 @@ def main():
     for prefix in sorted(replacements, key=len, reverse=True):
         text = text.replace(prefix, replacements[prefix])
 
+    # A run outside the project's home has no lock to compare; the line would name that folder.
+    text = re.sub(r"^N/A\s+lock\s+there is no \S+, so nothing was compared$",
+                  "N/A   lock         not compared in this checkout (CI and signoff lock compare it)", text, flags=re.M)
+
     left = [line for line in text.splitlines() if re.search(r"(^|\s)/(var|work|tmp|home|root)/", line)]
     if left:
         sys.exit(f"signoff_excerpt: an absolute path is left in {arguments.log}: {left[0]}")
