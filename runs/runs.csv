@@ -31,3 +31,4 @@ top-15,hagg,final,28.8,0,6.6,0,0,86405,f28e0a6,M9 straps at 6.25 um under the bu
 top-16,hagg,final,69.9,0,4.8,0,2,82735,86e6a70,partitions 100.656 um apart; drop 1.71% VDD and 1.48% VSS; DRC M4.S.2 at the valid macro's pin edge (2 markers)
 bucket-09,hagg_bucket,final,207.7,0,4.7,0,0,8661,759ae01,valid macro 0.5 um from the M5 straps; no M4.S.2 along its edge; SIGNOFF PASS
 top-17,hagg,final,84.1,0,4.5,0,0,82735,759ae01,top on bucket-09; SIGNOFF PASS at both levels; recorded
+release-1.0,both,signoff,84.1,0,4.5,0,0,82735,3d6dc4a,clean checkout: make signoff PASS at both levels (13 min 39 s); signoff run --release PASS at both; DRC draws --seed 2 and 3 clean; make handoff

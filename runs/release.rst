@@ -1,0 +1,130 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 3d6dc4a. Its layouts are those of runs bucket-09 and top-17.
+
+How it was run
+--------------
+
+The repository was cloned into a new folder with an empty build folder. The layouts were built
+there from commit 759ae01, and the clone was then brought forward to 3d6dc4a, which differs only
+in ``runs/signoff.csv``, ``signoff/hagg_power.toml`` and the removal of ``signoff/pending``. None
+of these is an input of a layout step, so make redid no layout step (the steps' stamps hold
+digests of their inputs). The DEFs equal, byte for byte, those of the runs in which the figures
+were recorded. On the clean checkout of 3d6dc4a, with four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``
+     - SIGNOFF PASS for ``hagg_bucket`` (28 checks) and ``hagg`` (29 checks), every recorded figure
+       reproduced; floorplan and scan targets, SLVT share (2.4%), scan shift through all 4 and
+       32 chains, four-state X check, insert latency (5 cycles), count overflow run and flat
+       timing pass; hand-off written
+     - 13 min 39 s
+   * - ``signoff run --release``, ``hagg_bucket``
+     - SIGNOFF PASS
+     - 6 min 35 s
+   * - ``signoff run --release``, ``hagg``
+     - SIGNOFF PASS, with the recorded figures compared (``record``, 19 items)
+     - 30 min 25 s
+   * - ``make handoff RUN=release-1.0``
+     - 23 files under ``build/handoff`` with their manifest; every checksum verified by ``sha256sum -c``
+     - 3 s
+
+Sign-off figures
+----------------
+
+.. list-table:: Release 1.0 against the targets
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - core_clk setup at SS, both levels and flat
+     - slack >= 0
+     - partition +207.7 ps, top +84.1 ps, flat +97.7 ps
+   * - Hold at SS, TT and FF, both modes
+     - slack >= 0
+     - partition +4.7 ps, top +4.5 ps, flat +4.4 ps
+   * - Scan shift at 100 MHz
+     - slack >= 0
+     - partition +7.66 ns, top +213 ps, flat +203 ps
+   * - Static IR drop, worst rail
+     - 3% (1% + 2%)
+     - 0.55% + 1.71% = 2.23% (estimate)
+   * - Partition placement utilization
+     - 53% +- 0.5
+     - 53.1%
+   * - Die area
+     - 8,934 and 88,466 um²
+     - 8,660.5 and 82,735.1 um² (bounding box)
+   * - Throughput, uniform keys and with sweeps
+     - 1,600 and 1,400 per 1,000 cycles
+     - 1,747 and 1,699
+   * - Insert latency
+     - 6 cycles
+     - 5 cycles for every tuple not stalled
+   * - SLVT share
+     - 32%
+     - 2.4%
+   * - Power
+     - none
+     - 64.1 mW per partition, 339.1 mW in all (estimate)
+
+Further DRC draws of the top
+----------------------------
+
+The release drew the top's DRC windows three times, each run on 168 of the die's 840 windows of
+10 um: the draw of ``make signoff`` and the further draws ``--seed 2`` and ``--seed 3``, each in a
+folder of its own. None found a marker of a rule that stock blocks keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Judged markers
+     - Markers of rules that stock blocks break too (not judged)
+   * - ``make signoff``
+     - 168
+     - 0
+     - 352,510 in 13 rules
+   * - ``--seed 2``
+     - 168
+     - 0
+     - 350,848 in 13 rules
+   * - ``--seed 3``
+     - 168
+     - 0
+     - 350,467 in 15 rules
+
+Sign-off does not list the windows it draws. Placed by the centre of each window's contents on
+the 10 um grid, the three draws cover about 247 distinct windows, 29% of the die, because the
+draws overlap: about 100 of each draw's windows also lie in another draw. That count is an
+estimate from the windows' GDS files, not a figure of sign-off. The partition's deck ran on 36 of
+its 90 windows in its own run.
+
+The hand-off's manifest opens::
+
+   run: release-1.0
+   commit: 3d6dc4a171050e64187bd9db2087b917817249c1
+   tree: clean
+   sign-off: 1.6d
+
+and gives, among the other figures, top setup +84.1 ps at SS in ``func`` and hold +4.5 ps at FF,
+IR drop 1.71% at the top and 0.55% in the partition, throughput 1,747 and 1,699, and the insert
+latency of 5 cycles.
+
+What stays open
+---------------
+
+Nothing is listed in ``signoff/pending``. The release rests on estimates where sign-off says so:
+the SRAMs have typical views only, so timing through them, power and IR drop are estimates. The
+DRC deck ran on samples of windows, the three draws of the top together covering about 29% of its
+windows. LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS
+deck. Seven mutants survive the bench, each with its reason (Plan, Verification, Mutants).
