@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the whole block with the partitions' views inside, each written in a session of its own corner from constraints without a port driver. Their arcs are those of the block's own timing, which matches flat timing within the margins given in Port timing. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
+The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the block's boundary, each written in a session of its own corner from constraints without a port driver, with the partitions represented by their own Liberty views as in the top's sign-off. Flat timing of both netlists with their parasitics gave a worst setup slack of +97.7 ps and hold of +4.4 ps, against +84.1 ps and +4.5 ps with the partitions' views (Port timing), so the views sit within about 14 ps of flat timing on the worst paths. The boundary arcs themselves were not compared with flat timing path by path. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
 
 Every figure below names the run of ``runs/runs.csv`` that it comes from. Runs top-17 and bucket-09 are the layouts that sign-off passed, ``runs/signoff.csv`` holds the figures that it recorded, and the run of release 1.0 rebuilt both levels from a clean checkout and reproduced them.
 
