@@ -99,3 +99,19 @@ bench_run = echo "simulation: $(2)"; start=$$(date +%s); \
 
 # flat timing of both levels, from the files of their sign-off runs
 flat_timing = timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+# synthesis into a folder of its own: $(1) top, $(2) sources, $(3) constraints, $(4) further
+# environment, $(5) folder
+synthesize_in = echo "synthesis: $(1) in $(5)"; mkdir -p $(5); rm -rf $(5)/stages; \
+  SYNTH_TOP=$(1) SYNTH_OUT=$(5) SYNTH_SDC=$(3) SYNTH_RTL="$(2)" SYNTH_LIBS="$(SS_LIBS)" $(4) \
+    timeout $(STEP_TIMEOUT) gatesyn tools/synth.tcl > $(5)/synth.log 2>&1 \
+    || { tail -40 $(5)/synth.log; exit 1; }; \
+  grep -E "OUT-012|FLOW-04[0-2]" $(5)/synth.log | cut -c1-200
+
+# a layout script outside flow/lib: $(1) block, $(2) script, $(3) log name, $(4) further environment
+layout_script = echo "layout: $(1) $(2) $(4)"; mkdir -p $(BUILD)/$(1)/logs; \
+  $(4) LAYOUT_HOOKS=tools/hooks.tcl BLOCK=$(1) BLOCK_BUILD=$(BUILD)/$(1) \
+  BLOCK_LEFS="$($(1)_LEFS)" BLOCK_LIBS_SS="$($(1)_LIBS_SS)" BLOCK_LIBS_FF="$($(1)_LIBS_FF)" BLOCK_LIBS_TT="$($(1)_LIBS_TT)" \
+    timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) \
+    > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+    || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(3).log | tail -20; exit 1; }
