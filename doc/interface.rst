@@ -261,6 +261,16 @@ All register port signals are timed on ``cfg_clk``. A transfer is a four-phase h
      - RO
      - 0
      - Sweeps started
+   * - ``0x09``
+     - ``IN_STALLS``
+     - RO
+     - 0
+     - ``core_clk`` cycles with ``in_valid[0]`` high and ``in_ready`` low (from ECO 1 on)
+   * - ``0x0A``
+     - ``OUT_STALLS``
+     - RO
+     - 0
+     - ``core_clk`` cycles with ``out_valid[0]`` high and ``out_ready`` low (from ECO 1 on)
    * - ``0x10`` to ``0x13``
      - ``FILL0`` to ``FILL3``
      - RO
@@ -272,7 +282,7 @@ All register port signals are timed on ``cfg_clk``. A transfer is a four-phase h
      - 0
      - ``[16:0]`` heat of partitions 0 to 3
 
-Bits not listed read 0 and ignore writes. Other addresses read 0, and writes to them or to read-only registers are acknowledged and have no effect. The 32-bit counters wrap. A counter read while it counts returns its value in the cycle when the read is taken in ``core_clk``, which includes every event of the cycles before it.
+Bits not listed read 0 and ignore writes. Other addresses read 0, and writes to them or to read-only registers are acknowledged and have no effect. The 32-bit counters wrap and are held at 0 while the ``core_clk`` domain is in reset. ``IN_STALLS`` and ``OUT_STALLS`` exist from ECO 1 on, and read 0 in release 1.0, where 0x09 and 0x0A are unused addresses. With them and ``TUPLES_IN`` the host can tell whether the input rate is limited by the engine's own queues or by the sink at the output. A counter read while it counts returns its value in the cycle when the read is taken in ``core_clk``, which includes every event of the cycles before it.
 
 Register transfers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
