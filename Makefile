@@ -217,6 +217,91 @@ endef
 $(eval $(call gds_rule,hagg_bucket,,0.1))
 $(eval $(call gds_rule,hagg,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
+# ECO 1: the stall counters, made on release 1.0's routed top
+# The RTL and bench changes are patches, applied to a copy. The patched top is synthesized whole,
+# and the counters' cones are taken from that netlist into the routed database.
+ECO1 := $(BUILD)/hagg_eco1
+ECO1_PATCHES := eco/rtl.patch eco/bench.patch
+ECO1_RTL := $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(TOP_RTL))
+hagg_eco1_LEFS := $(hagg_LEFS)
+hagg_eco1_LIBS_SS := $(hagg_LIBS_SS)
+hagg_eco1_LIBS_FF := $(hagg_LIBS_FF)
+hagg_eco1_LIBS_TT := $(hagg_LIBS_TT)
+hagg_eco1_VIEWS := $(hagg_VIEWS)
+
+.PHONY: eco1-src eco1
+eco1-src: $(ECO1)/src/ready
+ECO1_VIEWS := $(addprefix $(ECO1)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib)
+eco1: $(ECO1)/final/hagg.gds $(ECO1_VIEWS) $(MODES:%=$(ECO1)/final/hagg_%.sdc)
+
+$(ECO1)/src.stamp: $(TOP_RTL) $(wildcard tb/*.sv) $(ECO1_PATCHES) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO1)/src/ready: $(ECO1)/src.stamp
+	@echo "eco1: patched sources in $(ECO1)/src"
+	@rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
+	@cp -r rtl tb $(ECO1)/src/
+	@$(foreach patch,$(ECO1_PATCHES),patch -s -p1 -d $(ECO1)/src < $(patch);)
+	@touch $@
+
+$(ECO1)/synth.stamp: $(TOP_RTL) eco/rtl.patch constraints/hagg_func.sdc constraints/margins.sdc tools/synth.tcl \
+    $(KIT_STAMP) $(BUCKET_LIB_SS) $(ECO1)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO1)/src/ready,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/synth/hagg.v: $(ECO1)/synth.stamp
+	@$(call synthesize_in,hagg,$(ECO1_RTL),constraints/hagg_func.sdc,SYNTH_BLOCK_LIBS=$(BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(ECO1)/synth)
+
+$(ECO1)/patch.tcl: $(ECO1)/synth/hagg.v $(TOP)/final.odb scripts/eco_patch.py
+	python3 scripts/eco_patch.py --new $(ECO1)/synth/hagg.v --routed $(TOP)/final/hagg.v --top hagg \
+	  --registers 'u_csr\.(in|out)_stalls' --scan-flop SDFHx1_ASAP7_75t_L --prefix eco1 \
+	  --lef $(BUCKET_LEF) $(MACRO_LEFS) --out $@
+
+# the edit: new cells placed and connected, repair of the new nets, and global route
+$(ECO1)/groute.stamp: $(TOP)/final.odb $(ECO1)/patch.tcl flow/hagg_eco1/edit.tcl flow/hagg_eco1/setup.tcl \
+    flow/hagg/setup.tcl flow/lib/timing_report.tcl $(LAYOUT_LIB) $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/groute.odb: $(ECO1)/groute.stamp
+	@$(call layout_script,hagg_eco1,flow/hagg_eco1/edit.tcl,edit)
+	@grep -hE "^(worst slack|tns)" $(ECO1)/reports/groute_timing.rpt 2>/dev/null || true
+
+# detailed route, repair on extracted wires and the final files, by the top's own stage scripts
+$(foreach stage,route eco,$(eval $(call stage_rule,hagg_eco1,$(stage))))
+$(ECO1)/final.stamp: $(ECO1)/eco.odb flow/lib/final.tcl flow/lib/timing_report.tcl constraints/hagg_func.sdc \
+    constraints/hagg_shift.sdc constraints/margins.sdc $(LAYOUT_LIB) flow/hagg_eco1/setup.tcl $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/final.odb: $(ECO1)/final.stamp
+	@$(call layout,hagg_eco1,final)
+	@grep -hE "^(worst slack|tns)" $(ECO1)/reports/final_timing.rpt 2>/dev/null || true
+
+$(ECO1)/abstract/views.stamp: $(ECO1)/final.odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl \
+    constraints/hagg_func.sdc constraints/margins.sdc $(LAYOUT_LIB) $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/abstract/hagg.lef $(ECO1)/abstract/hagg_ss.lib &: $(ECO1)/abstract/views.stamp
+	@$(call layout,hagg_eco1,abstract,CORNER=SS,_ss)
+$(ECO1)/abstract/hagg_ff.lib: $(ECO1)/abstract/views.stamp
+	@$(call layout,hagg_eco1,abstract,CORNER=FF,_ff)
+$(ECO1)/abstract/hagg_tt.lib: $(ECO1)/abstract/views.stamp
+	@$(call layout,hagg_eco1,abstract,CORNER=TT,_tt)
+
+$(ECO1)/final/sdc_%.stamp: $(ECO1)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl constraints/hagg_%.sdc \
+    constraints/margins.sdc $(LAYOUT_LIB) $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/final/hagg_%.sdc: $(ECO1)/final/sdc_%.stamp
+	@$(call layout,hagg_eco1,mode_sdc,MODE=$*,_$*)
+	@$(call layout,hagg_eco1,sdc_check,MODE=$* SDC_ROLE=project SDC=constraints/hagg_$*.sdc,_$*_project)
+	@$(call layout,hagg_eco1,sdc_check,MODE=$* SDC_ROLE=handoff SDC=$@,_$*_handoff)
+	@cmp -s $(ECO1)/reports/sdc_$*_project.rpt $(ECO1)/reports/sdc_$*_handoff.rpt \
+	  || { diff $(ECO1)/reports/sdc_$*_{project,handoff}.rpt | head -20; \
+	       echo "$@: slack differs from that under constraints/hagg_$*.sdc"; exit 1; }
+
+$(ECO1)/final/gds.stamp: $(ECO1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO1)/final/hagg.gds: $(ECO1)/final/gds.stamp
+	@echo "gds: $@"
+	@timeout $(STEP_TIMEOUT) $(PYTHON) flow/lib/merge_gds.py --def $(ECO1)/final/hagg.def --out $@ \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUCKET_LEF) \
+	  --gds $(CELL_GDS) $(BUCKET)/final/hagg_bucket.gds --allow-empty '(fakeram|fakeregfile).*' \
+	  > $(ECO1)/logs/gds.log 2>&1 || { tail -20 $(ECO1)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO1)/logs/gds.log
+
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json
 $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \
@@ -225,34 +310,47 @@ $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts
 $(LATENCY): $(BUILD)/checks/insert_latency.stamp
 	python3 scripts/insert_latency.py --work $(BUILD)/checks/insert_latency --result $@
 
+ECO1_LATENCY := $(BUILD)/checks/insert_latency_eco1.json
+$(BUILD)/checks/insert_latency_eco1.stamp: $(TOP_RTL) eco/rtl.patch $(wildcard macros/*.sv) scripts/insert_latency.py \
+    scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py $(KIT_STAMP) $(ECO1)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO1)/src/ready,$^))
+$(ECO1_LATENCY): $(BUILD)/checks/insert_latency_eco1.stamp
+	python3 scripts/insert_latency.py --rtl $(ECO1)/src/rtl --work $(BUILD)/checks/insert_latency_eco1 --result $@
+
 # What chip integration takes from each level, and a manifest with their checksums, the commit,
 # the run and the figures of sign-off. RUN names the run; the build folder's name by default.
 HANDOFF := $(BUILD)/handoff
 RUN = $(notdir $(realpath $(BUILD)))
+# The top is ECO 1's, made on release 1.0's routed top.
 LEVELS := hagg_bucket hagg
-level_files = $(addprefix $(BUILD)/$(1)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) $(call views_of,$(1))
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call level_files,$(level)))
-SIGNOFF_REPORTS := $(LEVELS:%=$(BUILD)/signoff/%/report.json)
+level_folder_hagg_bucket := $(BUCKET)
+level_folder_hagg := $(ECO1)
+level_files = $(addprefix $(level_folder_$(1))/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \
+  $(addprefix $(level_folder_$(1))/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(level_folder_$(level))/final.odb $(call level_files,$(level)))
+SIGNOFF_REPORTS := $(BUILD)/signoff/hagg_bucket/report.json $(BUILD)/signoff/hagg_eco1/report.json
+HANDOFF_SIGNOFF := hagg_bucket=$(BUILD)/signoff/hagg_bucket/report.json hagg=$(BUILD)/signoff/hagg_eco1/report.json
 tree_state = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum)
 
 $(BUILD)/signoff/%/report.json:
 	@echo "$@ is missing: make signoff writes the reports whose figures the hand-off records"; exit 1
 
 $(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) scripts/kit_setup.py scripts/handoff_manifest.py $(SIGNOFF_REPORTS) \
-    $(LATENCY) FORCE
+    $(ECO1_LATENCY) $(TOP)/final.odb FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(RUN) $(tree_state))
 $(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp
 	@echo "handoff: $(HANDOFF)"
 	@rm -rf $(HANDOFF) $(HANDOFF).new
 	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF).new/$(level); \
-	  cp $(BUILD)/$(level)/final.odb $(HANDOFF).new/$(level)/$(level).odb; \
+	  cp $(level_folder_$(level))/final.odb $(HANDOFF).new/$(level)/$(level).odb; \
 	  cp $(call level_files,$(level)) $(HANDOFF).new/$(level)/;)
 	@cp scripts/kit_setup.py $(HANDOFF).new/
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF).new --run "$(RUN)" \
-	  $(SIGNOFF_REPORTS:%=--signoff %) --latency $(LATENCY) --out $(HANDOFF).new/manifest.txt
+	  $(HANDOFF_SIGNOFF:%=--signoff %) --eco "ECO 1" --start $(TOP)/final.odb --latency $(ECO1_LATENCY) \
+	  --out $(HANDOFF).new/manifest.txt
 	@mv $(HANDOFF).new $(HANDOFF)
 
-handoff: gds views pictures $(HANDOFF)/manifest.txt
+handoff: gds views pictures eco1 $(HANDOFF)/manifest.txt
 
 # Sign-off of both levels and the project's own checks on what they signed off, then the
 # hand-off, which records sign-off's figures and so comes after it.
@@ -272,13 +370,52 @@ signoff: gds views pictures overflow $(LATENCY)
 	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
 	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
 	$(call flat_timing)
+	@$(MAKE) --no-print-directory signoff-eco1
 	@$(MAKE) --no-print-directory handoff
+
+# ECO 1's top: sign-off and the same own checks
+.PHONY: signoff-eco1
+signoff-eco1: eco1 $(ECO1_LATENCY)
+	python3 scripts/power_sources.py $(ECO1)/final/hagg.def -o $(BUILD)/signoff/hagg_eco1_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_eco1_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of ECO 1's top"; exit 1; }
+	signoff run signoff/hagg_eco1.toml | tee $(BUILD)/signoff/hagg_eco1.log
+	python3 scripts/check_floorplan.py $(ECO1)/groute.def --settings flow/hagg/setup.tcl \
+	  --chains $(ECO1)/reports/scan_chains.rpt
+	python3 scripts/vt_share.py $(ECO1)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg --netlist $(ECO1)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --chains $(ECO1)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
+	scripts/xprop_check --netlist $(ECO1)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --work $(BUILD)/checks/xprop_eco1
+	FLAT_REPORTS=$(BUILD)/checks/flat_timing_eco1 FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_eco1/layout/final.v \
+	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_eco1/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_eco1/parasitics/FF.spef $(flat_timing)
 
 # console lines of the last sign-off run of each level, for runs/signoff/
 .PHONY: excerpts
 excerpts:
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket.log runs/signoff/hagg_bucket.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg.log runs/signoff/hagg.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco1.log runs/signoff/hagg_eco1.txt --build $(BUILD)
+
+# Static drop of the top's grid at every supply pin shape of the partitions, fed at sign-off's
+# points and loaded with the power of sign-off's reports. Another top is checked with its own
+# database and sign-off folder, such as PIN_IR_ODB=build/eco1/final.odb PIN_IR_SIGNOFF=build/eco1/signoff.
+# The database is taken as it stands, with no stamp, so that the check never starts a layout step.
+PIN_IR := $(BUILD)/checks/pin_ir
+PIN_IR_ODB := $(TOP)/final.odb
+PIN_IR_SIGNOFF := $(BUILD)/signoff
+PIN_IR_CONFIG := signoff/hagg.toml
+PIN_IR_PARTITION := $(PIN_IR_SIGNOFF)/hagg_bucket/report.json
+.PHONY: pin-ir
+pin-ir:
+	@rm -rf $(PIN_IR)
+	@test -f $(PIN_IR_ODB) || { echo "pin_ir: FAIL, cannot check: $(PIN_IR_ODB) is missing"; exit 1; }
+	@python3 scripts/pin_ir.py inputs --config $(PIN_IR_CONFIG) --power $(PIN_IR_SIGNOFF)/hagg/power/instances.tsv \
+	  --partition hagg_bucket --partition-report $(PIN_IR_PARTITION) --out $(PIN_IR)
+	@$(call layout,hagg,pin_ir,PIN_IR=$(PIN_IR) PIN_IR_ODB=$(PIN_IR_ODB) PARTITION=hagg_bucket)
+	@python3 scripts/pin_ir.py check --folder $(PIN_IR) --partition-report $(PIN_IR_PARTITION) \
+	  --signoff-ir $(PIN_IR_SIGNOFF)/hagg/ir --odb $(PIN_IR_ODB)
 
 # the 20-bit count overflow, a bench run too long for the sign-off bench's time budget
 OVERFLOW := $(BUILD)/checks/overflow
@@ -305,9 +442,9 @@ FORCE:
 # model checks of the insert pipeline and the sweep messages (outside CI)
 include model/murphi/model.mk
 
-# continuous integration: model and cases, the bench with coverage and mutants at both levels,
-# the partition through global placement with its floorplan, scan and equivalence checks, and
-# each level's constraints held to the limits before routing
+# continuous integration: model and cases, the bench with coverage and mutants at both levels, ECO 1's
+# patched bench, the partition through global placement with its floorplan, scan and equivalence
+# checks, and each level's constraints held to the limits before routing
 CI_OUT := $(BUILD)/ci/signoff
 ci: ci-place
 	python3 -m pytest -q tests
@@ -315,6 +452,8 @@ ci: ci-place
 	scripts/xprop_check
 	signoff run signoff/hagg_bucket.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/hagg_bucket
 	signoff run signoff/hagg.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/hagg
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/hagg_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco1
 	signoff run signoff/hagg_bucket.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket.early
 	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-top-netlist
 	signoff run signoff/hagg.toml --early $(BUILD)/ci/hagg/synth/hagg.v --out $(CI_OUT)/hagg.early

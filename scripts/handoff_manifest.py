@@ -54,10 +54,10 @@ def figure(source, table, name):
     return value
 
 
-def level_figures(folder, path):
+def level_figures(folder, path, level=None):
     """Figures of one level's sign-off report, which must have judged the DEF and GDS handed off."""
     report = read_json(path, "written by signoff run")
-    level = report.get("name")
+    level = level or report.get("name")
     if not level or not (folder / level).is_dir():
         fail(f"{path} is the report of {level!r}, which has no folder in {folder}")
     if report.get("verdict") != "PASS":
@@ -87,8 +87,11 @@ def level_figures(folder, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--folder", type=Path, required=True, help="hand-off folder, one subfolder a level")
-    parser.add_argument("--signoff", type=Path, action="append", required=True,
-                        help="report.json of one level's sign-off, once for each level")
+    parser.add_argument("--signoff", action="append", required=True,
+                        help="report.json of one level's sign-off, once for each level, as PATH or LEVEL=PATH "
+                             "where the configuration's name is not the level's")
+    parser.add_argument("--eco", help="the change that made the top, such as 'ECO 1'")
+    parser.add_argument("--start", type=Path, help="the database that the change started from")
     parser.add_argument("--latency", type=Path, required=True, help="result of scripts/insert_latency.py --result")
     parser.add_argument("--run", required=True, help="name of the run that made the views")
     parser.add_argument("--out", type=Path, required=True)
@@ -103,8 +106,9 @@ def main():
     levels = []
     versions = set()
     figures = {}
-    for path in arguments.signoff:
-        level, version, found = level_figures(folder, path)
+    for entry in arguments.signoff:
+        name, _, path = entry.rpartition("=")
+        level, version, found = level_figures(folder, Path(path), name or None)
         levels.append(level)
         versions.add(version)
         figures[level] = found
@@ -127,7 +131,13 @@ def main():
              f"run: {arguments.run}",
              f"commit: {commit}",
              f"tree: {'clean' if not changes else f'{len(changes)} paths differ from the commit'}",
-             f"sign-off: {', '.join(sorted(versions))}", "",
+             f"sign-off: {', '.join(sorted(versions))}", ""]
+    if arguments.eco:
+        if not arguments.start or not arguments.start.is_file():
+            fail(f"{arguments.eco} names no start database that exists ({arguments.start})")
+        lines += [f"change: {arguments.eco}, made on the routed database {arguments.start}",
+                  f"start database sha256: {sha256(arguments.start)}", ""]
+    lines += [
              "Each level has its database (.odb), GDS, DEF, LEF, netlist (.v), Liberty at SS, TT and FF, and",
              "SDC of the modes func and shift. Each level's one SPEF serves SS, TT and FF, since the kit has",
              "one set of extraction rules.", "",
