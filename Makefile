@@ -251,7 +251,7 @@ $(ECO1)/synth/hagg.v: $(ECO1)/synth.stamp
 
 $(ECO1)/patch.tcl: $(ECO1)/synth/hagg.v $(TOP)/final.odb scripts/eco_patch.py
 	python3 scripts/eco_patch.py --new $(ECO1)/synth/hagg.v --routed $(TOP)/final/hagg.v --top hagg \
-	  --registers 'u_csr\.(in|out)_stalls' --scan-flop SDFHx1_ASAP7_75t_L --prefix eco1 \
+	  --group 'in=u_csr\.in_stalls' --group 'out=u_csr\.out_stalls' --scan-flop SDFHx1_ASAP7_75t_L --prefix eco1 \
 	  --lef $(BUCKET_LEF) $(MACRO_LEFS) --out $@
 
 # the edit: new cells placed and connected, repair of the new nets, and global route
@@ -370,6 +370,7 @@ signoff: gds views pictures overflow $(LATENCY)
 	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
 	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
 	$(call flat_timing)
+	@$(MAKE) --no-print-directory pin-ir
 	@$(MAKE) --no-print-directory signoff-eco1
 	@$(MAKE) --no-print-directory handoff
 
@@ -390,6 +391,8 @@ signoff-eco1: eco1 $(ECO1_LATENCY)
 	FLAT_REPORTS=$(BUILD)/checks/flat_timing_eco1 FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_eco1/layout/final.v \
 	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_eco1/parasitics/SS.spef \
 	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_eco1/parasitics/FF.spef $(flat_timing)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(ECO1)/final.odb PIN_IR_CONFIG=signoff/hagg_eco1.toml \
+	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_eco1 PIN_IR=$(BUILD)/checks/pin_ir_eco1
 
 # console lines of the last sign-off run of each level, for runs/signoff/
 .PHONY: excerpts
@@ -398,24 +401,45 @@ excerpts:
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg.log runs/signoff/hagg.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco1.log runs/signoff/hagg_eco1.txt --build $(BUILD)
 
-# Static drop of the top's grid at every supply pin shape of the partitions, fed at sign-off's
-# points and loaded with the power of sign-off's reports. Another top is checked with its own
-# database and sign-off folder, such as PIN_IR_ODB=build/eco1/final.odb PIN_IR_SIGNOFF=build/eco1/signoff.
+# Static drop of the top's grid at every supply pin shape of the partitions, fed at the points of
+# the top's sign-off configuration and loaded with the power of the sign-off reports. Another top
+# is checked with its own database, configuration and sign-off folder, such as
+#   make pin-ir PIN_IR_ODB=build/hagg_eco1/final.odb PIN_IR_CONFIG=signoff/hagg_eco1.toml \
+#     PIN_IR_SIGNOFF=build/signoff/hagg_eco1 PIN_IR=build/checks/pin_ir_eco1
 # The database is taken as it stands, with no stamp, so that the check never starts a layout step.
 PIN_IR := $(BUILD)/checks/pin_ir
 PIN_IR_ODB := $(TOP)/final.odb
-PIN_IR_SIGNOFF := $(BUILD)/signoff
 PIN_IR_CONFIG := signoff/hagg.toml
-PIN_IR_PARTITION := $(PIN_IR_SIGNOFF)/hagg_bucket/report.json
+PIN_IR_SIGNOFF := $(BUILD)/signoff/hagg
+PIN_IR_PARTITION := $(BUILD)/signoff/hagg_bucket
 .PHONY: pin-ir
 pin-ir:
 	@rm -rf $(PIN_IR)
 	@test -f $(PIN_IR_ODB) || { echo "pin_ir: FAIL, cannot check: $(PIN_IR_ODB) is missing"; exit 1; }
-	@python3 scripts/pin_ir.py inputs --config $(PIN_IR_CONFIG) --power $(PIN_IR_SIGNOFF)/hagg/power/instances.tsv \
-	  --partition hagg_bucket --partition-report $(PIN_IR_PARTITION) --out $(PIN_IR)
+	@python3 scripts/pin_ir.py inputs --config $(PIN_IR_CONFIG) --power $(PIN_IR_SIGNOFF)/power/instances.tsv \
+	  --partition hagg_bucket --partition-signoff $(PIN_IR_PARTITION) --out $(PIN_IR)
 	@$(call layout,hagg,pin_ir,PIN_IR=$(PIN_IR) PIN_IR_ODB=$(PIN_IR_ODB) PARTITION=hagg_bucket)
-	@python3 scripts/pin_ir.py check --folder $(PIN_IR) --partition-report $(PIN_IR_PARTITION) \
-	  --signoff-ir $(PIN_IR_SIGNOFF)/hagg/ir --odb $(PIN_IR_ODB)
+	@python3 scripts/pin_ir.py check --folder $(PIN_IR) --partition-signoff $(PIN_IR_PARTITION) \
+	  --signoff-ir $(PIN_IR_SIGNOFF)/ir --odb $(PIN_IR_ODB)
+
+# The same check on a copy of the top whose grid lacks the vias down to the east quarter of
+# u_bucket1's supply pins must fail on that partition alone.
+PIN_IR_BAD := $(BUILD)/checks/pin_ir_bad
+.PHONY: pin-ir-bad
+pin-ir-bad:
+	@rm -rf $(PIN_IR_BAD)
+	@mkdir -p $(PIN_IR_BAD)
+	@$(call layout,hagg,query,QUERY_SCRIPT=$(abspath tests/pin_ir/cut_vias.tcl) PIN_IR_ODB=$(PIN_IR_ODB) \
+	  CUT_PARTITION=u_bucket1 CUT_ODB=$(PIN_IR_BAD)/hagg.odb,_pin_ir_bad)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR=$(PIN_IR_BAD)/check PIN_IR_ODB=$(PIN_IR_BAD)/hagg.odb \
+	  > $(PIN_IR_BAD)/check.log 2>&1 && status=0 || status=$$?; \
+	  grep -E "^  FAIL|^pin_ir: (PASS|FAIL)" $(PIN_IR_BAD)/check.log || tail -5 $(PIN_IR_BAD)/check.log; \
+	  if [ $$status -ne 0 ] && [ $$(grep -c "^  FAIL  u_bucket1 " $(PIN_IR_BAD)/check.log) -eq 2 ] \
+	      && [ $$(grep -c "^  FAIL " $(PIN_IR_BAD)/check.log) -eq 2 ]; then \
+	    echo "pin-ir-bad: PASS, the check fails on both rails of u_bucket1 alone"; \
+	  else \
+	    echo "pin-ir-bad: FAIL, the check did not fail on u_bucket1 alone (exit $$status)"; exit 1; \
+	  fi
 
 # the 20-bit count overflow, a bench run too long for the sign-off bench's time budget
 OVERFLOW := $(BUILD)/checks/overflow

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of an ECO: the fan-in cones of the changed registers.
 
-The registers named by --registers are taken from the new synthesized netlist with the gates
+The registers named by each --group are taken from the new synthesized netlist with the gates
 that feed them. A cone ends at registers, ports and macro pins, which are looked up in the routed
 netlist by name and seen through buffers, so that the patch reads the registers that are already
 placed. Every routed copy of such a net is listed, and the layout script connects each new pin to
@@ -155,7 +155,8 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--registers", required=True, help="regular expression of the changed registers")
+    parser.add_argument("--group", action="append", required=True, metavar="LABEL=REGEX",
+                        help="changed registers of one group, whose cone is copied apart from the others")
     parser.add_argument("--scan-flop", required=True, help="master that replaces each new register")
     parser.add_argument("--prefix", required=True, help="prefix of new gate and net names")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the macros and partitions")
@@ -165,11 +166,18 @@ def main():
     macro_outputs = lef_outputs(arguments.lef)
     new = Netlist(arguments.new, arguments.top, macro_outputs)
     routed = Netlist(arguments.routed, arguments.top, macro_outputs)
-    pattern = re.compile(arguments.registers)
-    registers = sorted(name for name, (master, _) in new.cells.items()
-                       if pattern.search(name) and master.startswith(SEQUENTIAL))
-    if not registers:
-        raise SystemExit(f"no register of {arguments.new} matches {arguments.registers}")
+    groups = {}
+    for entry in arguments.group:
+        label, _, expression = entry.partition("=")
+        pattern = re.compile(expression)
+        members = sorted(name for name, (master, _) in new.cells.items()
+                         if pattern.search(name) and master.startswith(SEQUENTIAL))
+        if not label or not members:
+            raise SystemExit(f"no register of {arguments.new} matches group {entry}")
+        groups[label] = members
+    registers = sorted(name for members in groups.values() for name in members)
+    if len(set(registers)) != len(registers):
+        raise SystemExit("a register lies in two groups")
     changed = [name for name in registers if name in routed.cells]
     if changed:
         raise SystemExit(f"{len(changed)} registers exist already, such as {changed[0]}: only new registers are patched")
@@ -188,10 +196,11 @@ def main():
     edges = {}
     new_nets = {}
 
-    def new_net(net):
-        if net not in new_nets:
-            new_nets[net] = f"{arguments.prefix}_{net.strip('_')}"
-        return new_nets[net]
+    def new_net(net, label=None):
+        key = (label, net)
+        if key not in new_nets:
+            new_nets[key] = "_".join(part for part in (arguments.prefix, "net", label, net.strip("_")) if part)
+        return new_nets[key]
 
     # Only registers, ports and macro pins are shared. A gate of the routed netlist may serve far
     # away or sit on a critical path, so gates of a cone are copied even where one exists.
@@ -205,21 +214,24 @@ def main():
             return ("old", [database_name(candidate, routed) for candidate in nets])
         return None
 
+    # Each group's cone is copied whole, shared gates such as reset terms too, so that every
+    # group's logic can be placed beside its registers.
     stack = []
-    for register in registers:
-        master, pins = new.cells[register]
-        cells[register] = arguments.scan_flop
-        for pin, net in pins.items():
-            if pin == "CLK":
-                continue
-            if pin in OUTPUT_PINS:
-                connections.append((register, pin, ("new", new_net(net))))
-            else:
-                stack.append((register, pin, net))
+    for label, members in groups.items():
+        for register in members:
+            master, pins = new.cells[register]
+            cells[register] = arguments.scan_flop
+            for pin, net in pins.items():
+                if pin == "CLK":
+                    continue
+                if pin in OUTPUT_PINS:
+                    connections.append((register, pin, ("new", new_net(net))))
+                else:
+                    stack.append((label, register, pin, net))
 
     copied = set()
     while stack:
-        instance, pin, net = stack.pop()
+        label, instance, pin, net = stack.pop()
         driver = new.driver.get(net)
         if driver and driver[0] in registers:
             connections.append((instance, pin, ("new", new_net(net))))
@@ -235,20 +247,17 @@ def main():
         master, pins = new.cells[name]
         if new.is_boundary_cell(master):
             raise SystemExit(f"{net} comes from {name}, which the routed netlist lacks")
-        connections.append((instance, pin, ("new", new_net(net))))
-        if name in copied:
+        connections.append((instance, pin, ("new", new_net(net, label))))
+        if (label, name) in copied:
             continue
-        copied.add(name)
-        cell_name = f"{arguments.prefix}_{name.strip('_')}"
+        copied.add((label, name))
+        cell_name = f"{arguments.prefix}_{label}_{name.strip('_')}"
         cells[cell_name] = master
         for cell_pin, cell_net in pins.items():
             if cell_pin in OUTPUT_PINS:
-                connections.append((cell_name, cell_pin, ("new", new_net(cell_net))))
+                connections.append((cell_name, cell_pin, ("new", new_net(cell_net, label))))
             else:
-                stack.append((cell_name, cell_pin, cell_net))
-
-    # cone cells take the copied names in their connections
-    renamed = {name: f"{arguments.prefix}_{name.strip('_')}" for name in copied}
+                stack.append((label, cell_name, cell_pin, cell_net))
 
     def tcl_word(text):
         return "{" + text + "}"
@@ -262,7 +271,6 @@ def main():
         stream.write("}\n")
         stream.write("set patch_pins {\n")
         for instance, pin, (kind, target) in sorted(connections, key=lambda item: (item[0], item[1])):
-            instance = renamed.get(instance, instance)
             target_text = " ".join(tcl_word(net) for net in target) if kind == "old" else tcl_word(target)
             stream.write(f"  {{{tcl_word(database_name(instance, new))} {pin} {kind} {{{target_text}}}}}\n")
         stream.write("}\n")

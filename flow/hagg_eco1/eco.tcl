@@ -6,11 +6,12 @@ foreach name [split [string trim [read $stream]] \n] {
 }
 close $stream
 
-set kept {}
+set kept_cells {}
+set kept_nets {}
 set open_nets [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
-    lappend kept $inst
+    lappend kept_cells $inst
   } else {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -21,17 +22,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach net [[ord::get_db_block] getNets] {
   if {![dict exists $open_nets [$net getName]]} {
-    lappend kept $net
+    lappend kept_nets $net
   }
 }
-foreach object $kept {
+foreach object [concat $kept_cells $kept_nets] {
   $object setDoNotTouch 1
 }
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0
+
+# The new leaves load their parents a little, and a start flop under those parents can lose a
+# few ps of hold. Hold buffers may go on start nets, while start cells stay as they are.
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 3 -max_buffer_percent $hold_buffer_percent {*}[tool_options eco_hold]
-foreach object $kept {
-  $object setDoNotTouch 0
+foreach cell $kept_cells {
+  $cell setDoNotTouch 0
 }
 
 # only new cells move in legalization

@@ -156,40 +156,40 @@ set decode_and [new_inst eco1_read_address_high AND5x1_ASAP7_75t_L]
 foreach pin {A B C D E} bit {2 4 5 6 7} {
   attach $decode_and $pin $address_n($bit)
 }
-attach $decode_and Y [net_named eco1_read_address_high]
+attach $decode_and Y [net_named eco1_net_read_address_high]
 set decode_in_low [new_inst eco1_read_in_low NOR2x1_ASAP7_75t_L]
 attach $decode_in_low A $address_n(0)
 attach $decode_in_low B $address_n(3)
-attach $decode_in_low Y [net_named eco1_read_in_low]
+attach $decode_in_low Y [net_named eco1_net_read_in_low]
 set decode_out_low [new_inst eco1_read_out_low NOR2x1_ASAP7_75t_L]
 attach $decode_out_low A $address_n(1)
 attach $decode_out_low B $address_n(3)
-attach $decode_out_low Y [net_named eco1_read_out_low]
+attach $decode_out_low Y [net_named eco1_net_read_out_low]
 set select_in [new_inst eco1_read_in_select_n NAND3x1_ASAP7_75t_L]
-attach $select_in A [net_named eco1_read_in_low]
+attach $select_in A [net_named eco1_net_read_in_low]
 attach $select_in B $address_n(1)
-attach $select_in C [net_named eco1_read_address_high]
-attach $select_in Y [net_named eco1_read_in_select_n]
+attach $select_in C [net_named eco1_net_read_address_high]
+attach $select_in Y [net_named eco1_net_read_in_select_n]
 set select_out [new_inst eco1_read_out_select_n NAND3x1_ASAP7_75t_L]
-attach $select_out A [net_named eco1_read_out_low]
+attach $select_out A [net_named eco1_net_read_out_low]
 attach $select_out B $address_n(0)
-attach $select_out C [net_named eco1_read_address_high]
-attach $select_out Y [net_named eco1_read_out_select_n]
+attach $select_out C [net_named eco1_net_read_address_high]
+attach $select_out Y [net_named eco1_net_read_out_select_n]
 
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [dict get $holding $bit]
   set old_value [output_net $flop D]
   set counter_bit [new_inst eco1_read_counter_$bit OAI22x1_ASAP7_75t_L]
-  attach $counter_bit A1 [net_named eco1_read_in_select_n]
+  attach $counter_bit A1 [net_named eco1_net_read_in_select_n]
   attach $counter_bit A2 [output_net [dict get $in_stalls $bit] QN]
-  attach $counter_bit B1 [net_named eco1_read_out_select_n]
+  attach $counter_bit B1 [net_named eco1_net_read_out_select_n]
   attach $counter_bit B2 [output_net [dict get $out_stalls $bit] QN]
-  attach $counter_bit Y [net_named eco1_read_counter_$bit]
+  attach $counter_bit Y [net_named eco1_net_read_counter_$bit]
   set merge [new_inst eco1_read_merge_$bit OR2x2_ASAP7_75t_L]
   attach $merge A $old_value
-  attach $merge B [net_named eco1_read_counter_$bit]
-  attach $merge Y [net_named eco1_read_value_$bit]
-  attach $flop D [net_named eco1_read_value_$bit]
+  attach $merge B [net_named eco1_net_read_counter_$bit]
+  attach $merge Y [net_named eco1_net_read_value_$bit]
+  attach $flop D [net_named eco1_net_read_value_$bit]
 }
 puts "eco: [llength $new_insts] new cells"
 
@@ -199,14 +199,27 @@ set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
+# The read patch and the counters' cones pull apart, so that the count bits make the only long
+# wires: a read cell is not drawn to a counter, nor a cone cell to a read cell.
+proc is_read {inst} {
+  string match eco1_read_* [$inst getName]
+}
 proc anchor_points {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[string match eco1_* [$net getName]]} {
+      set driver ""
       foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {[is_read $inst] && $driver ne "" && [regexp {_stalls} [$driver getName]]} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [is_read $inst] == [is_read [$other getInst]] || \
+            [$other getInst] ne $inst && [is_read $inst] && ![dict exists $::is_new [[$other getInst] getName]]} {
           lappend points [center [$other getInst]]
         }
       }
@@ -224,6 +237,9 @@ set core [$block getCoreArea]
 set held [dict create]
 foreach pair $held_cells {
   lassign $pair pattern anchor
+  if {$anchor eq ""} {
+    error "eco: held cells $pattern have no anchor"
+  }
   set anchor_inst ""
   foreach inst [$block getInsts] {
     if {[regexp $anchor [$inst getName]]} {
@@ -283,11 +299,23 @@ foreach edge $edge_pins {
   attach $inst $pin $best
 }
 
-# clock: leaves of the core_clk tree that clock ungated flops, filled up to the tree's cluster size
+# clock: each counter's flops on new leaves, each a copy of the nearest leaf that clocks ungated
+# flops, driven from that leaf's parent and set amid its flops
+# Sinks added to the existing leaves came later at their other flops and cost those flops' hold;
+# leaves of the partitions' clock pins arrive early by the partitions' own insertion delay.
+proc flops_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+  }
+  return 1
+}
 set leaves {}
 foreach net [$block getNets] {
-  if {[matches_any [$net getName] $leaf_clock_nets]} {
-    lappend leaves [list $net [driver_point $net] [expr {[llength [$net getITerms]] - 1}]]
+  if {[matches_any [$net getName] $leaf_clock_nets] && [flops_only $net]} {
+    lappend leaves [list $net [driver_point $net]]
   }
 }
 set flops {}
@@ -296,28 +324,55 @@ foreach inst $new_insts {
     lappend flops $inst
   }
 }
-set farthest 0
-foreach flop $flops {
-  set best -1
-  for {set index 0} {$index < [llength $leaves]} {incr index} {
-    lassign [lindex $leaves $index] net point sinks
-    if {$sinks >= $leaf_sink_limit} continue
-    if {$best < 0 || [distance $point [center $flop]] < [distance [lindex $leaves $best 1] [center $flop]]} {
-      set best $index
+proc middle_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set x [expr {$x + [lindex [center $inst] 0]}]
+    set y [expr {$y + [lindex [center $inst] 1]}]
+  }
+  list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]
+}
+set new_leaves {}
+foreach group $scan_groups {
+  set members {}
+  foreach flop $flops {
+    if {[regexp $group [$flop getName]]} {
+      lappend members [list $flop {*}[center $flop]]
     }
   }
-  if {$best < 0} {
-    error "eco: every leaf of $leaf_clock_nets is full"
+  set members [lmap member [lsort -integer -index 1 $members] {lindex $member 0}]
+  set count [expr {int(ceil([llength $members] / double($leaf_sink_limit)))}]
+  set size [expr {int(ceil([llength $members] / double($count)))}]
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set sinks [lrange $members $first [expr {$first + $size - 1}]]
+    set middle [middle_of $sinks]
+    set nearest [lindex $leaves 0]
+    foreach leaf $leaves {
+      if {[distance [lindex $leaf 1] $middle] < [distance [lindex $nearest 1] $middle]} {
+        set nearest $leaf
+      }
+    }
+    foreach iterm [[lindex $nearest 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set model [$iterm getInst]
+      }
+    }
+    set name eco1_clock_leaf_[llength $new_leaves]
+    set leaf_net [net_named eco1_net_clock_leaf_[llength $new_leaves]]
+    set leaf [new_inst $name [[$model getMaster] getName]]
+    $leaf setLocation {*}$middle
+    $leaf setPlacementStatus PLACED
+    attach $leaf A [[$model findITerm A] getNet]
+    attach $leaf Y $leaf_net
+    $leaf_net setSigType CLOCK
+    foreach flop $sinks {
+      attach $flop CLK $leaf_net
+    }
+    lappend new_leaves $leaf
+    puts "eco: $name clocks [llength $sinks] flops of $group, a copy of [$model getName]"
   }
-  set reach [expr {[distance [lindex $leaves $best 1] [center $flop]] / 1000.0}]
-  if {$reach > $leaf_distance_limit} {
-    error "eco: [$flop getName] is $reach um from the nearest leaf with room"
-  }
-  set farthest [expr {max($farthest, $reach)}]
-  attach $flop CLK [lindex $leaves $best 0]
-  lset leaves $best 2 [expr {[lindex $leaves $best 2] + 1}]
 }
-puts "eco: [llength $flops] flops on the tree's leaves, the farthest [format %.1f $farthest] um from its leaf driver"
 
 # scan: each group of new flops joins the chain at the start flop nearest to it, ordered by
 # location
@@ -371,10 +426,11 @@ foreach group $scan_groups {
   puts "eco: [llength $members] flops joined the chain ahead of [$after getName]"
 }
 
-# the chain report of release 1.0, with the grown chain traced again from its scan input
+# the chain report of release 1.0, with each chain traced again from its scan input
+# Repair put buffers and inverter pairs on some links, so the trace passes through both.
 proc chain_step {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
       foreach bterm [$net getBTerms] {
@@ -388,7 +444,7 @@ proc chain_step {net} {
         }
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
