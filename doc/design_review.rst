@@ -82,3 +82,38 @@ Each fault below was found by working a concrete case through the plan before de
      - minor
      - The landing queue has the input register and two slots, the 3 tuples that the feed can have outstanding (Plan, Feed credits).
      - RTL assertion ``landing_room`` with ``+test=stalls``, which fills the queue, and the push into a full queue put in by hand (Plan, Mutants)
+   * - E1
+     - ECO 1: the ``out_ready`` flag reaches ``OUT_STALLS`` at about 979 ps through the existing ``!out_stall`` gate at the output stage, and the counters near ``hagg_csr`` need it by about 1,260 ps. About 185 um of wire, two high-fanout selects and the derate leave -30 to +15 ps, and three new pins on that gate slow the top's worst path (``out_ready`` to the skid buffer's clock gate).
+     - serious
+     - ``OUT_STALLS`` and its cone are placed beside ``out_valid[0]``, and its count travels to the read mux instead, which has some 400 ps to spare. The patch copies the gates of a cone and shares only registers, ports and macro pins, so no start gate gains a load (Plan, ECO 1).
+     - ECO 1 sign-off slack at SS, with the path into ``OUT_STALLS`` in the records of the ECO runs
+   * - E2
+     - ECO 1: the bound of 2,600 added cells was derived from fill, which sign-off does not count, so a run that adds 2,000 repair buffers would still meet it. An exception for fill in the frozen set would match nothing and fail.
+     - minor
+     - ``cells_added`` is bounded at 550 from the patch's 397 cells and its repair, ``cells_resized`` at 0, and the frozen set has no exception.
+     - ECO 1 sign-off goals and frozen check
+   * - E3
+     - ECO 1: a source that holds ``in_valid[0]`` through a core reset makes ``IN_STALLS`` count the clear pass, so a read right after the reset is not 0, which the interface did not say and no test covered.
+     - minor
+     - Interface, Registers states it. ``+test=stall_counters`` holds a tuple through a core reset and checks the count of the clear pass.
+     - ``+test=stall_counters``
+   * - E4
+     - ECO 1: the patch shared a reset term found by structure, which was a gate of the cfg-side reset wrapper 230 um away, and its INVx1 would drive some 43 fF at a slew above the limit.
+     - minor
+     - The patch copies gates and shares only registers, ports and macro pins (as in E1), and each shared net is taken at its nearest buffered copy.
+     - ECO 1 sign-off electrical check
+   * - E5
+     - ECO 1: the floorplan and scan checks read the release's chain report by default, 9,058 flops against the ECO top's 9,122, and fail.
+     - minor
+     - The ECO traces every chain of the top again from its scan input and writes its own chain report, which both checks are given.
+     - ``scripts/check_floorplan.py`` and the scan shift simulation on the ECO top in ``make signoff``
+   * - E6
+     - ECO 1: eight new sinks on each nearby leaf take leaves built for 20 sinks to 28, and the later arrival eats into the top's 4.9 ps of hold on the flops of those leaves, which the repair of new nets cannot mend.
+     - minor
+     - New flops fill leaves only up to the tree's cluster size of 20 sinks, at most 60 um from the leaf's driver.
+     - ECO 1 sign-off hold at FF and clock checks
+   * - E7
+     - ECO 1: all 64 new flops on one chain make the longest chain 663 flops, 11% more shift time.
+     - minor
+     - Each counter joins the chain nearest to it, 32 flops each.
+     - ECO 1 chain report

@@ -282,7 +282,7 @@ All register port signals are timed on ``cfg_clk``. A transfer is a four-phase h
      - 0
      - ``[16:0]`` heat of partitions 0 to 3
 
-Bits not listed read 0 and ignore writes. Other addresses read 0, and writes to them or to read-only registers are acknowledged and have no effect. The 32-bit counters wrap and are held at 0 while the ``core_clk`` domain is in reset. ``IN_STALLS`` and ``OUT_STALLS`` exist from ECO 1 on, and read 0 in release 1.0, where 0x09 and 0x0A are unused addresses. With them and ``TUPLES_IN`` the host can tell whether the input rate is limited by the engine's own queues or by the sink at the output. A counter read while it counts returns its value in the cycle when the read is taken in ``core_clk``, which includes every event of the cycles before it.
+Bits not listed read 0 and ignore writes. Other addresses read 0, and writes to them or to read-only registers are acknowledged and have no effect. The 32-bit counters wrap and are held at 0 while the ``core_clk`` domain is in reset. ``IN_STALLS`` and ``OUT_STALLS`` exist from ECO 1 on, and read 0 in release 1.0, where 0x09 and 0x0A are unused addresses. With them and ``TUPLES_IN`` the host can tell whether the input rate is limited by the engine's own queues or by the sink at the output. ``in_ready`` is also low during the clear pass after a core reset, while ``CTRL.enable`` is 0 and while a flush runs, so ``IN_STALLS`` counts those cycles whenever ``in_valid[0]`` is high. A read after a core reset shows 0 only if ``in_valid[0]`` has stayed low since the reset ended. A counter read while it counts returns its value in the cycle when the read is taken in ``core_clk``, which includes every event of the cycles before it.
 
 Register transfers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -481,3 +481,78 @@ The partition's own draw caught 29 of 30 and 17 of 20. Its four survivors are no
 * ``st_idle`` ignoring the partial on the output flop. The flush's drain check and its first sweep then come one cycle earlier, and the order of swept entries against partials is free.
 
 A push into a full landing queue (the pop term of the push condition stuck at 1) survived while the queue had six places, because only three were ever used. With three places the output stalls of ``+test=stalls`` fill the input register and both slots of every partition, 14 to 18 times each in that run, and the same mutant put in by hand fails ``+test=stalls`` and ``+test=mixed``. The changed condition moved the draw, which no longer holds that mutant.
+
+ECO 1
+-----
+
+ECO 1 is the first change after release 1.0. It adds two read-only counters to the register map (Interface, Registers): ``IN_STALLS`` at 0x09 counts ``core_clk`` cycles with ``in_valid[0]`` high and ``in_ready`` low, and ``OUT_STALLS`` at 0x0A counts cycles with ``out_valid[0]`` high and ``out_ready`` low. With ``TUPLES_IN`` they tell the host whether the input rate is limited by the engine's own queues or by the sink. The RTL of release 1.0 stays as it is, so that the build still makes release 1.0's databases, and the change is made on release 1.0's routed top. The plan below was reviewed before the first ECO run, and its faults are rows E1 to E7 of Design review.
+
+Change
+~~~~~~
+
+The RTL change is a patch (``eco/rtl.patch``) to ``hagg`` and ``hagg_csr``. The two stall flags are formed at the top and counted in ``hagg_csr``. Each counter is 32 bits, is held at 0 while the ``core_clk`` domain is in reset, and loads its incremented value only when its flag is high, so the flag selects the next count rather than entering the carry chain. The flags arrive late: ``in_valid`` has 400 ps of input delay and ``out_ready`` 490 ps. The read mux gains the two addresses. The partition is unchanged, and the testbench gains ``+test=stall_counters`` as a patch of its own (``eco/bench.patch``).
+
+Patch
+~~~~~
+
+The patched RTL is synthesized whole, and the counters' fan-in cones are taken from that netlist (``scripts/eco_patch.py``). A cone ends at registers, ports and macro pins, which are found in the routed netlist by name and through their buffers, and each new pin is connected to the nearest buffered copy of its net. Gates are always copied, even where the routed netlist has an equal one, because such a gate may lie far away or on a critical path (Design review, E1 and E4). The cones come to 64 flops and 264 gates.
+
+The read mux is patched by hand, because the old mux already returns 0 at 0x09 and 0x0A. Each bit of the holding register's input becomes the old value ORed with the selected counter bit::
+
+   holding_d[i] = old_d[i] | (addr == 0x09 & in_stalls[i]) | (addr == 0x0A & out_stalls[i])
+
+The address decode takes five gates from the ``request_addr`` flops, and each bit takes an OAI22 and an OR2, since the scan flops give inverted outputs. The synthesized netlist is the reference of the equivalence checks, so a patch that differs from it in function fails there.
+
+.. list-table:: Cells of the patch
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Counter flops
+     - 64
+   * - Counter cones (increment, hold, reset terms, stall flags)
+     - 264, from synthesis
+   * - Read mux patch and address decode
+     - 69
+   * - Repair on the new nets (slew, setup, hold of the new scan links)
+     - up to 110
+   * - In all
+     - 397 to 507
+
+Placement
+~~~~~~~~~
+
+Release 1.0's top holds 37,302 instances besides its 97,852 filler and decap cells, taps and macros included. Fill is removed, every start cell is locked, and each new cell is set at the mean position of the pins that it connects to, repeated until the cones settle, then legalized. ``IN_STALLS`` lands beside the other counters of ``hagg_csr`` (x = 240 to 260 um, y = 2 to 26 um in the strip), and the read patch beside the holding register. ``OUT_STALLS`` is held beside ``out_valid[0]`` at the output stage (x = 395 to 430 um), where ``out_ready`` arrives 490 ps into the cycle, and its count bits travel to the read mux instead, whose path from the counters has some 400 ps to spare (Design review, E1). The strip is about two thirds fill in both places, so the cells fit in free sites and no start cell moves. Fill is then placed again. It is placed row by row, so rows without a new cell get the same fill at the same sites.
+
+Clock, scan and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The new flops are scan flops (``SDFHx1``) from the start. Each takes its clock from the nearest leaf net of the ``core_clk`` tree that clocks ungated flops and has fewer than 20 sinks, the tree's cluster size, at most 60 um from the leaf's driver, so the tree is not rebuilt and no leaf grows past its design (Design review, E6). Each counter's 32 flops join the ``core_clk`` chain whose flop lies nearest to them, ahead of that flop and ordered by location, so two chains grow by 32 flops at most, against the limit of 1,200 (E7). The scan enable comes from the net that serves that flop. Every chain of the top is traced again from its scan input after the edit, and the ECO writes its own chain report (E5). The reset reaches the counters through copies of the reset terms, fed from the reset synchronizers' flops.
+
+Frozen set and targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration (``signoff/hagg_eco1.toml``) includes the same locked limits and power feed as the top. Its frozen set starts from release 1.0's routed top and keeps the pins, their order on each edge, the outline and the placement of every start cell. Fill does not count among the cells that it compares. The partition's views are release 1.0's.
+
+Before the first ECO run the targets are set from the size of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - at most 550
+     - 397 patch cells and up to 110 for repair, with 10% in hand
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked during legalization
+   * - ``cells_resized``
+     - 0
+     - repair may not touch a start cell
+   * - ``nets_rerouted``
+     - at most 1,200
+     - about 500 new nets and 60 start nets that gain or lose a pin (shared registers and ports, address bits, the holding register's inputs, clock leaves, scan links and scan enables), and as many again for neighbours that the router moves
+
+Timing, IR drop, DRC and every other limit are those of the top. The own checks (scan shift, X check, floorplan and scan targets, SLVT share, flat timing and insert latency) run on the ECO top too.
