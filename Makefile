@@ -232,7 +232,8 @@ hagg_eco1_VIEWS := $(hagg_VIEWS)
 .PHONY: eco1-src eco1
 eco1-src: $(ECO1)/src/ready
 ECO1_VIEWS := $(addprefix $(ECO1)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib)
-eco1: $(ECO1)/final/hagg.gds $(ECO1_VIEWS) $(MODES:%=$(ECO1)/final/hagg_%.sdc)
+eco1: $(ECO1)/final/hagg.gds $(ECO1_VIEWS) $(MODES:%=$(ECO1)/final/hagg_%.sdc) \
+  $(ECO1)/final/hagg.png $(ECO1)/final/region.png
 
 $(ECO1)/src.stamp: $(TOP_RTL) $(wildcard tb/*.sv) $(ECO1_PATCHES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
@@ -291,6 +292,17 @@ $(ECO1)/final/hagg_%.sdc: $(ECO1)/final/sdc_%.stamp
 	@cmp -s $(ECO1)/reports/sdc_$*_project.rpt $(ECO1)/reports/sdc_$*_handoff.rpt \
 	  || { diff $(ECO1)/reports/sdc_$*_{project,handoff}.rpt | head -20; \
 	       echo "$@: slack differs from that under constraints/hagg_$*.sdc"; exit 1; }
+
+$(ECO1)/final/hagg.png: $(ECO1)/final.odb flow/lib/picture.tcl $(BUCKET_LEF)
+	@$(call picture,$(ECO1)/final/hagg.def,$@,0.2,$(BUCKET_LEF),M7 M8 M9 V7 V8)
+
+# picture of the ECO's region, the new cells picked out
+$(ECO1)/final/region.png: $(ECO1)/final.odb flow/hagg_eco1/picture.tcl
+	@echo "picture: $@"
+	@BLOCK_LEFS="$(abspath $(BUCKET_LEF))" PICTURE_DEF=$(ECO1)/final/hagg.def START_CELLS=$(ECO1)/start_cells.txt \
+	  PICTURE_AREA="190 0 440 50" PICTURE_RESOLUTION=0.1 PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/hagg_eco1/picture.tcl > $(ECO1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/picture.log; exit 1; }
 
 $(ECO1)/final/gds.stamp: $(ECO1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))

@@ -32,3 +32,8 @@ top-16,hagg,final,69.9,0,4.8,0,2,82735,86e6a70,partitions 100.656 um apart; drop
 bucket-09,hagg_bucket,final,207.7,0,4.7,0,0,8661,759ae01,valid macro 0.5 um from the M5 straps; no M4.S.2 along its edge; SIGNOFF PASS
 top-17,hagg,final,84.1,0,4.5,0,0,82735,759ae01,top on bucket-09; SIGNOFF PASS at both levels; recorded
 release-1.0,both,signoff,84.1,0,4.5,0,0,82735,3d6dc4a,clean checkout: make signoff PASS at both levels (13 min 39 s); signoff run --release PASS at both; DRC draws --seed 2 and 3 clean; make handoff
+eco1-01,hagg_eco1,final,-77.4,-1632.9,4.9,0,0,82735,6e4b4f2,ECO 1 on top-17: OUT_STALLS placed at the die corner by a misread list of held cells; new flops on partition clock leaves; 875 cells added
+eco1-02,hagg_eco1,final,15.1,0,2.1,0,0,82735,6e4b4f2,held cells fixed and leaves of plain flops only; 643 cells added against 550: cone gates and read patch between the two counters
+eco1-03,hagg_eco1,final,4.0,0,2.1,0,0,82735,6e4b4f2,cones copied apart and read patch beside the holding register; 530 cells added; sign-off setup +35.3 ps hold +1.8 ps; clock slew 70.5 ps over 60; a cell and a net of one name
+eco1-04,hagg_eco1,final,10.6,0,-2.1,0,0,82735,6e4b4f2,nets renamed; each counter on two new leaves of 16; hold -2.1 ps on a start scan link under a loaded parent
+eco1-05,hagg_eco1,final,10.6,0,4.9,0,0,82735,e66628c,hold buffers allowed on start nets; 512 cells added; no start cell moved or resized; nets_rerouted 1751 against 1200

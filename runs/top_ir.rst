@@ -109,3 +109,87 @@ register on an output path stood 53 ps after the mean clock arrival at the port 
 The VDD figures of top-14 and top-15 were not kept, since their runs' folders were reused. With
 the partition's own 0.55% (bucket-09) the worst rail adds up to 2.23% of the 3% budget. The drop
 rests on the typical-only SRAM views and is an estimate.
+
+Drop at every supply pin of the partitions
+------------------------------------------
+
+Sign-off reads a partition's drop at one node, the middle of its supply pins, and sinks the
+partition's whole current there. A partition spans about two bump pitches, so that node does not
+show the pins far from a bump. The project's own analysis (``make pin-ir``, ``flow/lib/pin_ir.tcl``
+with ``scripts/pin_ir.py``) solves the top's grid with the layout tool's power-grid analysis, fed
+at sign-off's 405 ``VDD`` and 400 ``VSS`` points, with the top's cells drawing the power of
+sign-off's instance report where they sit. Each partition's 64.13 mW (bucket-09) is drawn at 473
+points along its pin shapes, each with the current that the partition's own sign-off shows
+leaving its pins there, and the drop is read every 1 um along all 21 pin shapes. On top-17:
+
+.. list-table:: Worst drop at the partitions' pins, top-17 (estimates)
+   :header-rows: 1
+
+   * - Partition
+     - Rail
+     - Worst (mV)
+     - At (x, y um)
+     - Sign-off's middle node (mV)
+     - With the partition's 0.55%
+   * - ``u_bucket0``
+     - ``VDD``
+     - 3.26
+     - 43.84, 95.00
+     - 10.37
+     - 1.02%
+   * - ``u_bucket1``
+     - ``VDD``
+     - 3.27
+     - 144.49, 95.00
+     - 11.95
+     - 1.02%
+   * - ``u_bucket2``
+     - ``VDD``
+     - 2.91
+     - 245.15, 95.00
+     - 10.00
+     - 0.97%
+   * - ``u_bucket3``
+     - ``VDD``
+     - 5.18
+     - 406.01, 112.28
+     - 8.41
+     - 1.29%
+   * - ``u_bucket0``
+     - ``VSS``
+     - 5.72
+     - 12.70, 103.26
+     - 9.90
+     - 1.37%
+   * - ``u_bucket1``
+     - ``VSS``
+     - 3.17
+     - 187.42, 103.26
+     - 10.35
+     - 1.01%
+   * - ``u_bucket2``
+     - ``VSS``
+     - 2.95
+     - 288.08, 103.26
+     - 6.45
+     - 0.97%
+   * - ``u_bucket3``
+     - ``VSS``
+     - 3.29
+     - 324.01, 103.26
+     - 10.34
+     - 1.02%
+
+The worst pin is at the west end of ``u_bucket0`` on ``VSS``, 35 um from the nearest ``VSS``
+feed, since no ``VSS`` bump column stands west of x = 45 um, and with the partition's own drop it
+comes to 1.37% of the 3% per rail. Spread over the pins, the current reads three to four times
+less at the middle node than sign-off's lumped figure, which therefore stays the bound that the
+targets table gives. As a cross-check the same solve with the current in equal shares at the
+middle of each pin shape reads 0.4 to 1.7 mV above sign-off's figure, and OpenROAD with sign-off's
+lumped model reproduced sign-off's figures within 0.02 mV. With sign-off's M8 and M9 resistance
+(0.401 ohm a square, against the flow's 0.336 and 0.356) the worst rises to 1.47%. No grid change
+is needed.
+
+``make pin-ir-bad`` removes the 210 vias from the M7 straps to the east quarter of ``u_bucket1``'s
+pins in a copy of the top, and the check then fails on both rails of ``u_bucket1`` alone (4.53%
+and 4.98%), while its middle node moves by 0.1 mV. The figures of ECO 1's top are in runs, ECO 1.
