@@ -1,9 +1,9 @@
 Integration
 ===========
 
-The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the block's boundary, each written in a session of its own corner from constraints without a port driver, with the partitions represented by their own Liberty views as in the top's sign-off. Flat timing of both netlists with their parasitics gave a worst setup slack of +97.7 ps and hold of +4.4 ps, against +84.1 ps and +4.5 ps with the partitions' views (Port timing), so the views sit within about 14 ps of flat timing on the worst paths. The boundary arcs themselves were not compared with flat timing path by path. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
+The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the block's boundary, each written in a session of its own corner from constraints without a port driver, with the partitions represented by their own Liberty views as in the top's sign-off. Flat timing of both netlists with their parasitics gave a worst setup slack of +51.6 ps and hold of +4.5 ps, the same as with the partitions' views (Port timing, run eco1-05), because the worst paths now lie in the top's own counters. The boundary arcs themselves were not compared with flat timing path by path. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
 
-Every figure below names the run of ``runs/runs.csv`` that it comes from. Runs top-17 and bucket-09 are the layouts that sign-off passed, ``runs/signoff.csv`` holds the figures that it recorded, and the run of release 1.0 rebuilt both levels from a clean checkout and reproduced them.
+Every figure below names the run of ``runs/runs.csv`` that it comes from. The block handed off is ECO 1's top (run eco1-05), which is release 1.0's routed top (run top-17) with the registers ``IN_STALLS`` and ``OUT_STALLS`` added, and its partitions are run bucket-09. ECO 1 moved no cell of top-17 and changed neither its pins nor its outline, so the pin tables, the outline and the grid below hold for both. ``runs/signoff.csv`` holds the figures that sign-off recorded, and the run of release 1.1 rebuilt every level from a clean checkout and reproduced them. ECO 1's top is not signed off: one target of the ECO itself, the count of rerouted nets, is missed (README, Status).
 
 Outline
 -------
@@ -57,7 +57,9 @@ The static drop allowed per rail is 3%, shared as 1% inside a partition and 2% a
      - 2.03%
      -
 
-The top's analysis counts each partition at the power of its own run, 64.1 mW (bucket-09), and the block draws 339.1 mW in all (top-17). Both figures rest on the SRAMs' typical views and stated powers, so they are estimates.
+Sign-off reads each partition's drop at one node in the middle of its supply pins, where it sinks the partition's whole current. The project's own analysis (``make pin-ir``, runs, Top IR drop through the bump array) solved the top's grid with each partition's current spread over its pins as the partition's own sign-off draws it, and read the drop along every pin shape. The worst pin is at the west end of ``u_bucket0`` on ``VSS``, 5.7 mV (0.82%), 1.37% with the partition's own drop, and the worst on ``VDD`` is 5.2 mV (0.74%) at the east end of ``u_bucket3``. Sign-off's lumped figure is the higher one and bounds the drop. The figures are the same on top-17 and on ECO 1's top, whose grid and power are unchanged.
+
+The top's analysis counts each partition at the power of its own run, 64.1 mW (bucket-09), and the block draws 339.2 mW in all (eco1-05). Both figures rest on the SRAMs' typical views and stated powers, so they are estimates.
 
 Clocks
 ------
@@ -266,6 +268,11 @@ Performance
 
 A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, release 1.0). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-17). No latency from the input pins to the output pins is specified or measured.
 
+Registers
+---------
+
+The register map is given in Interface, Registers. ECO 1 added two read-only counters, ``IN_STALLS`` at 0x09 and ``OUT_STALLS`` at 0x0A, which count the ``core_clk`` cycles in which ``in_valid[0]`` is high and ``in_ready`` low, and in which ``out_valid[0]`` is high and ``out_ready`` low. Software written for release 1.0 reads 0 at those addresses there. The ports, their timing and the pin tables are the same in both releases.
+
 Partition
 ---------
 
@@ -277,7 +284,7 @@ What the figures rest on
 Sign-off passed every check at both levels, but some checks cover less than the whole block.
 
 * SRAM views. The three SRAMs have typical views only. Timing through them, power and IR drop are therefore estimates, and each macro counts in power at the figure stated for it in the sign-off configuration.
-* DRC. ASAP7 has no sign-off deck, and sign-off runs the flow's KLayout deck on a sample of windows of 10 um. The top's deck ran on 168 of its 840 windows (top-17) and the partition's on 36 of its 90 (bucket-09). Markers of the rules that stock ASAP7 blocks also break were counted and not judged, 352,510 at the top and 16,116 in the partition. A sample of the top once found an M4 spacing fault at the pin edge of a partition's valid macro that the partition's own sample had missed (runs, Partition outline at 53%), so a fault inside a partition can lie in windows that neither sample drew. The release's further draws of the top are recorded in ``runs/release.rst``. The SRAMs have no layout and were checked as their LEF pins. The other windows of the top are first checked by the chip's DRC of the merged GDS.
+* DRC. ASAP7 has no sign-off deck, and sign-off runs the flow's KLayout deck on a sample of windows of about 10 um, 168 of the top's 840 and 36 of the partition's 90 in a run. Its draws favour windows that hold cells, and windows over the partitions are seldom drawn at the top. Further draws with other seeds, each checked in full, covered 88 of the partition's 90 windows (46 draws) and the share of ECO 1's top given in ``runs/drc_coverage.rst``, which includes every window that holds a new cell. No draw found a judged marker. Markers of the rules that stock ASAP7 blocks also break were counted and not judged. A sample of the top once found an M4 spacing fault at the pin edge of a partition's valid macro that the partition's own sample had missed (runs, Partition outline at 53%), so a fault can lie in windows that no draw covered. The SRAMs have no layout and were checked as their LEF pins. The undrawn windows are first checked by the chip's DRC of the merged GDS.
 * LVS. ASAP7 has no LVS deck either. Sign-off held each cell's layout to its library's and traced the GDS's metal and vias to every pin, supplies included, and found no open or short, but it extracted no device. The SRAMs are black boxes, and at the top each partition was traced to its pins only, its inside having been checked in its own run.
 * Equivalence compared the netlists with the RTL at ``scan_en`` = 0 and ``scan_mode`` = 0 only, and the chains were checked by the scan shift check.
 * The kit has no antenna rules, so no port was checked for antenna, the wires that the chip attaches included.

@@ -1,0 +1,106 @@
+DRC coverage of the partition and ECO 1's top
+=============================================
+
+Sign-off runs the flow's KLayout deck on a sample of windows of each die, 36 of the partition's 90
+and 168 of the top's 840, and each ``--seed`` draws another sample. Further draws were run on the
+GDS files that release 1.1 hands off, each with ``signoff run --only drc --seed N`` in a folder of
+its own. Sign-off does not list the windows that it draws, so ``scripts/drc_coverage.py``
+estimates them from the window files that each run leaves, and the coverage below is that
+estimate. No draw of either die found a judged marker.
+
+DRC draws of the partition
+--------------------------
+
+The partition ``hagg_bucket`` (97.200 x 89.100 um) is divided by sign-off into 90 DRC windows of
+9.720 x 9.900 um, and each drc run checks 36 of them, chosen by its seed. All draws below were made
+on the same GDS, so they add up only for that file::
+
+   build/hagg_bucket/final/hagg_bucket.gds
+   sha256 bdf7c35801088c5ae07eca9090c3d1c664e3e2a8ecdc473a8fbbd4d8a125826c
+
+Seed 1 is the default draw of the release run. Seeds 2 to 46 were run with ``--only drc``, three at a
+time at ``-j 4``, so their times are longer than that of a draw run alone. Every draw passed with no
+judged marker.
+
+.. table:: DRC draws of hagg_bucket (seconds of the drc check)
+
+   ====  =======  ==============  =============  =======
+   Seed  Windows  Judged markers  Stock markers  Seconds
+   ====  =======  ==============  =============  =======
+      1       36               0          16116     96.3
+      2       36               0          16699    235.8
+      3       36               0          16548    240.3
+      4       36               0          16552    229.8
+      5       36               0          16551    203.6
+      6       36               0          16478    195.3
+      7       36               0          16398    202.6
+      8       36               0          16198    178.7
+      9       36               0          15967    179.8
+     10       36               0          16897    191.5
+     11       36               0          17189    221.8
+     12       36               0          16931    213.5
+     13       36               0          16303    205.9
+     14       36               0          17320    213.3
+     15       36               0          16847    202.9
+     16       36               0          16033    195.4
+     17       36               0          15755    231.2
+     18       36               0          16900    240.3
+     19       36               0          16564    230.1
+     20       36               0          16210    195.7
+     21       36               0          15929    195.5
+     22       36               0          16984    212.9
+     23       36               0          17159    198.0
+     24       36               0          17110    206.8
+     25       36               0          16643    193.5
+     26       36               0          16481    194.2
+     27       36               0          15935    191.9
+     28       36               0          16230    179.6
+     29       36               0          15831    163.6
+     30       36               0          16646    174.9
+     31       36               0          16662    179.8
+     32       36               0          16362    186.2
+     33       36               0          16388    180.2
+     34       36               0          16647    186.2
+     35       36               0          16505    186.5
+     36       36               0          16296    183.3
+     37       36               0          16253    181.0
+     38       36               0          16574    244.3
+     39       36               0          15990    238.4
+     40       36               0          15866    235.6
+     41       36               0          16989    276.2
+     42       36               0          16843    278.3
+     43       36               0          16413    275.6
+     44       36               0          16843    328.0
+     45       36               0          16626    325.6
+     46       36               0          15760    309.9
+   ====  =======  ==============  =============  =======
+
+The windows each draw checked were estimated from its window GDS files with
+``scripts/drc_coverage.py``. The 46 draws cover 88 of the 90 windows (97.8%), and 95% was first
+passed at seed 39 (87 windows).
+
+The draws are far from uniform. Each of the 46 windows that hold standard cells was drawn between 11
+and 46 times, while the 44 windows that lie wholly over a RAM macro were drawn at most 10 times and
+mostly 1 to 5 times. The two windows never drawn (column and row, counted from the lower left corner)
+are of the second kind. Window 3,5 lies over the accumulator RAM of way 0 and window 7,7 over that of
+way 1:
+
+======  ================  ================
+Window  x (um)            y (um)
+======  ================  ================
+3,5     29.16 to 38.88    49.50 to 59.40
+7,7     68.04 to 77.76    69.30 to 79.20
+======  ================  ================
+
+The deck has not checked these two windows in any draw of this GDS.
+
+DRC draws of ECO 1's top
+------------------------
+
+ECO 1's top (run eco1-05) is divided into 56 x 15 windows of 9.913 x 9.936 um, of which 700 touch
+the notched die. The draws were made on::
+
+   build/hagg_eco1/final/hagg.gds
+   sha256 c5293253d361c8927ef3983a7de42bdc55633630ea4aad75555ddee9634427fa
+
+TOP_DRAWS_TABLE
