@@ -103,4 +103,24 @@ the notched die. The draws were made on::
    build/hagg_eco1/final/hagg.gds
    sha256 c5293253d361c8927ef3983a7de42bdc55633630ea4aad75555ddee9634427fa
 
-TOP_DRAWS_TABLE
+.. table:: DRC draws of hagg_eco1 (seconds of the drc check, run side by side at ``-j 4``)
+
+   ==========================  =======  ==============  =============  =======
+   Draw                        Windows  Judged markers  Stock markers  Seconds
+   ==========================  =======  ==============  =============  =======
+   default (sign-off, --record)    168               0         353987   2110.4
+   seed 2                          168               0         351901   1916.2
+   seed 3                          168               0         349292   1896.0
+   seed 4                          168               0         349021   1907.7
+   ==========================  =======  ==============  =============  =======
+
+Each draw holds two or three window files with nothing but one cell, whose window cannot be told,
+and these are left out of the estimate. The four draws cover 276 of the 840 windows (32.9%), 274
+of the 700 that touch the die. Rows 0 to 4, the strip of the top's own cells, are drawn again and
+again, while the windows over the partitions are drawn once in a few draws. Of the windows that
+hold the 512 new cells, two are not yet covered: 14,1 (a slew buffer at x = 145.5 um) and 34,3 (a
+repeater at x = 339.7 um).
+
+At some 32 minutes of four cores a draw, and with a few windows over the partitions in each, a
+coverage of 95% of the top is out of reach of further draws, and the shortfall stands as it is
+given here.
