@@ -105,14 +105,14 @@ the notched die. The draws were made on::
 
 .. table:: DRC draws of hagg_eco1 (seconds of the drc check, run side by side at ``-j 4``)
 
-   ==========================  =======  ==============  =============  =======
-   Draw                        Windows  Judged markers  Stock markers  Seconds
-   ==========================  =======  ==============  =============  =======
-   default (sign-off, --record)    168               0         353987   2110.4
-   seed 2                          168               0         351901   1916.2
-   seed 3                          168               0         349292   1896.0
-   seed 4                          168               0         349021   1907.7
-   ==========================  =======  ==============  =============  =======
+   ==============================  =======  ==============  =============  =======
+   Draw                            Windows  Judged markers  Stock markers  Seconds
+   ==============================  =======  ==============  =============  =======
+   default (sign-off, --record)        168               0         353987   2110.4
+   seed 2                              168               0         351901   1916.2
+   seed 3                              168               0         349292   1896.0
+   seed 4                              168               0         349021   1907.7
+   ==============================  =======  ==============  =============  =======
 
 Each draw holds two or three window files with nothing but one cell, whose window cannot be told,
 and these are left out of the estimate. The four draws cover 276 of the 840 windows (32.9%), 274
