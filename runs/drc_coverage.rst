@@ -112,15 +112,36 @@ the notched die. The draws were made on::
    seed 2                              168               0         351901   1916.2
    seed 3                              168               0         349292   1896.0
    seed 4                              168               0         349021   1907.7
+   seed 5                              168               0         351690   2013.8
+   seed 6                              168               0         358681   2011.3
+   seed 7                              168               0         351696   2012.9
    ==============================  =======  ==============  =============  =======
 
-Each draw holds two or three window files with nothing but one cell, whose window cannot be told,
-and these are left out of the estimate. The four draws cover 276 of the 840 windows (32.9%), 274
-of the 700 that touch the die. Rows 0 to 4, the strip of the top's own cells, are drawn again and
-again, while the windows over the partitions are drawn once in a few draws. Of the windows that
-hold the 512 new cells, two are not yet covered: 14,1 (a slew buffer at x = 145.5 um) and 34,3 (a
-repeater at x = 339.7 um).
+Each draw holds one to three window files with nothing but one cell, whose window cannot be told,
+and these are left out of the estimate. The seven draws cover 324 of the 840 windows (38.6%), 321
+of the 700 that touch the die. Every window that holds one of the 512 new cells is among them,
+the last two (14,1 and 34,3) from seeds 5 to 7. Rows 0 to 4, the strip of the top's own cells,
+are drawn again and again, while the windows over the partitions come up once in a few draws.
+The count of draws that covered each window, row 0 at the bottom (``.`` for none)::
+
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 2.....1............1.....11......1.......1              
+      13 .1...11...1.............1.........1.......              
+      12 ..11..1..11...........................1...              
+      11 ...............1.1..2.............11......              
+      10 ......11.....1.........1......1..1.1.1.11.              
+       9 ..1..1.....1..1...........1...11.1..1.....              
+       8 ..1.......................1..1............              
+       7 .........2.1......1................1.....1              
+       6 ..1............1..11.........11.1.1.......              
+       5 .1.......1................11.....1..1....2              
+       4 4255454564756355465377765474547545646556566435523243.31.
+       3 5234457353445546643376437656443663155776765454336.451.2.
+       2 5132155544355535543756715642114255546574577563425.23121.
+       1 1252246422643511525462645633..3444756331453575756343....
+       0 .11.3455143443.353545345542...1347252...576467673365.1..
 
 At some 32 minutes of four cores a draw, and with a few windows over the partitions in each, a
-coverage of 95% of the top is out of reach of further draws, and the shortfall stands as it is
-given here.
+coverage of 95% of the top is out of reach of further draws. The top stays at 38.6%, and the
+partitions' inside is covered by their own draws (97.8%) except for the top's wires over them.

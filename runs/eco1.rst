@@ -131,7 +131,7 @@ Sign-off of eco1-05
      - +97.7 ps, +4.4 ps
      - +51.6 ps, +4.5 ps
    * - Port skew
-     - 
+     - within 47.15 ps
      - 27.7 ps (limit 47.15)
    * - Static drop, worst rail
      - 1.71%
@@ -143,10 +143,10 @@ Sign-off of eco1-05
      - 22,878
      - 23,293
    * - Cells added, moved, resized, removed
-     - 
+     - not applicable
      - 512, 0, 0, 0 (bounds 550, 0, 0)
    * - Nets rerouted
-     - 
+     - not applicable
      - 1,751 (bound 1,200)
 
 The worst setup path is now the ``OUT_STALLS`` increment, a ripple of 20 gates from
