@@ -60,14 +60,17 @@ def level_figures(folder, path, level=None):
     level = level or report.get("name")
     if not level or not (folder / level).is_dir():
         fail(f"{path} is the report of {level!r}, which has no folder in {folder}")
-    if report.get("verdict") != "PASS":
-        fail(f"{path}: sign-off verdict of {level} is {report.get('verdict')!r}, not PASS")
+    # A level with open items is handed off as not signed off, with the items in the manifest.
+    verdict = report.get("verdict")
+    if verdict not in ("PASS", "OPEN"):
+        fail(f"{path}: sign-off verdict of {level} is {verdict!r}, neither PASS nor OPEN")
     inputs = report.get("inputs", {})
     for suffix in (".def", ".gds"):
         judged = [digest for name, digest in inputs.items() if name.endswith(f"/final/{level}{suffix}")]
-        if len(judged) != 1:
+        if not judged:
             fail(f"{path} names no final {level}{suffix} among its inputs")
-        if judged[0] != sha256(folder / level / f"{level}{suffix}"):
+        # an ECO's report also names its start database's DEF, which differs from the one handed off
+        if sha256(folder / level / f"{level}{suffix}") not in judged:
             fail(f"{path} judged another {level}{suffix} than the one handed off; run sign-off again")
     table = report.get("figures", {})
     figures = {}
@@ -81,7 +84,17 @@ def level_figures(folder, path, level=None):
                                                                         "bench_uniform_tuples_per_kcycle")
     figures["throughput, sweep every 8,192 tuples (tuples per 1,000 cycles)"] = figure(
         path, table, "bench_sweep_tuples_per_kcycle")
-    return level, report.get("version", "unknown"), figures
+    open_items = []
+    if verdict == "OPEN":
+        for name, check in report.get("checks", {}).items():
+            if check.get("status") != "open":
+                continue
+            for item in check.get("items", []):
+                if item.get("status") not in ("pass", "n/a"):
+                    open_items.append(f"{name}:{item.get('name')}")
+        if not open_items:
+            fail(f"{path}: verdict OPEN, but no open item is named")
+    return level, report.get("version", "unknown"), figures, verdict, open_items
 
 
 def main():
@@ -104,11 +117,13 @@ def main():
         fail(f"{folder}/kit_setup.py is missing")
 
     levels = []
+    verdicts = {}
     versions = set()
     figures = {}
     for entry in arguments.signoff:
         name, _, path = entry.rpartition("=")
-        level, version, found = level_figures(folder, Path(path), name or None)
+        level, version, found, verdict, open_items = level_figures(folder, Path(path), name or None)
+        verdicts[level] = (verdict, open_items)
         levels.append(level)
         versions.add(version)
         figures[level] = found
@@ -131,7 +146,14 @@ def main():
              f"run: {arguments.run}",
              f"commit: {commit}",
              f"tree: {'clean' if not changes else f'{len(changes)} paths differ from the commit'}",
-             f"sign-off: {', '.join(sorted(versions))}", ""]
+             f"sign-off: {', '.join(sorted(versions))}"]
+    for level in levels:
+        verdict, open_items = verdicts[level]
+        if verdict == "PASS":
+            lines.append(f"{level}: SIGNOFF PASS")
+        else:
+            lines.append(f"{level}: SIGNOFF OPEN, not signed off; open: {', '.join(open_items)}")
+    lines.append("")
     if arguments.eco:
         if not arguments.start or not arguments.start.is_file():
             fail(f"{arguments.eco} names no start database that exists ({arguments.start})")
