@@ -45,8 +45,12 @@ first run's folder, whose sign-off inputs equal those of fa254a7.
        1,200), since a release admits no open item
      - 24 min 55 s
    * - ``make signoff RUN=release-1.1`` at fa254a7
-     - not finished when this record was written
-     - 
+     - the same verdicts and own checks, with every recorded figure reproduced, and the
+       hand-off: 23 files under ``build/handoff`` whose manifest names the commit (tree clean),
+       run release-1.1, ``hagg: SIGNOFF OPEN, not signed off; open: goals:nets_rerouted``,
+       ECO 1 and the start database's sha256 ``b817d739``; every checksum verified by
+       ``sha256sum -c``
+     - 39 min 30 s
 
 The times are those of these runs, which shared the machine with each other and with the DRC
 draws.

@@ -37,4 +37,4 @@ eco1-02,hagg_eco1,final,15.1,0,2.1,0,0,82735,6e4b4f2,held cells fixed and leaves
 eco1-03,hagg_eco1,final,4.0,0,2.1,0,0,82735,6e4b4f2,cones copied apart and read patch beside the holding register; 530 cells added; sign-off setup +35.3 ps hold +1.8 ps; clock slew 70.5 ps over 60; a cell and a net of one name
 eco1-04,hagg_eco1,final,10.6,0,-2.1,0,0,82735,6e4b4f2,nets renamed; each counter on two new leaves of 16; hold -2.1 ps on a start scan link under a loaded parent
 eco1-05,hagg_eco1,final,10.6,0,4.9,0,0,82735,e66628c,hold buffers allowed on start nets; 512 cells added; no start cell moved or resized; nets_rerouted 1751 against 1200
-release-1.1,all,signoff,51.6,0,4.5,0,0,82735,fa254a7,clean checkout at e55cb6e: make signoff PASS hagg_bucket and hagg and OPEN hagg_eco1 (nets_rerouted) in 36 min 33 s, manifest refused OPEN; --release PASS hagg_bucket and hagg and FAIL hagg_eco1; 46 partition and 7 top DRC draws clean
+release-1.1,all,signoff,51.6,0,4.5,0,0,82735,fa254a7,clean checkout: make signoff PASS hagg_bucket and hagg and OPEN hagg_eco1 (nets_rerouted); at e55cb6e the manifest refused OPEN (36 min 33 s); at fa254a7 the same and the hand-off (39 min 30 s); --release PASS hagg_bucket and hagg and FAIL hagg_eco1; 46 partition and 7 top DRC draws clean
