@@ -263,8 +263,24 @@ $(ECO1)/groute.odb: $(ECO1)/groute.stamp
 	@$(call layout_script,hagg_eco1,flow/hagg_eco1/edit.tcl,edit)
 	@grep -hE "^(worst slack|tns)" $(ECO1)/reports/groute_timing.rpt 2>/dev/null || true
 
-# detailed route, repair on extracted wires and the final files, by the top's own stage scripts
-$(foreach stage,route eco,$(eval $(call stage_rule,hagg_eco1,$(stage))))
+# detailed route and repair on extracted wires, each routing its changes with the start wires
+# held; then the final files by the top's own stage script
+$(ECO1)/route.stamp: $(ECO1)/groute.odb flow/hagg_eco1/route.tcl flow/hagg_eco1/held_route.tcl \
+    flow/hagg_eco1/setup.tcl flow/hagg/setup.tcl $(LAYOUT_LIB) $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/route.odb: $(ECO1)/route.stamp
+	@$(call layout_script,hagg_eco1,flow/hagg_eco1/route.tcl,route)
+	@grep -hE "^route: " $(ECO1)/logs/route.log
+$(ECO1)/eco.stamp: $(ECO1)/route.odb flow/hagg_eco1/eco_stage.tcl flow/hagg_eco1/eco.tcl flow/hagg_eco1/held_route.tcl \
+    flow/lib/timing_report.tcl flow/hagg_eco1/setup.tcl flow/hagg/setup.tcl $(LAYOUT_LIB) $(hagg_VIEWS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO1)/eco.odb: $(ECO1)/eco.stamp
+	@$(call layout_script,hagg_eco1,flow/hagg_eco1/eco_stage.tcl,eco)
+	@grep -hE "^eco: [0-9]|^eco: round" $(ECO1)/logs/eco.log
+	@grep -hE "^(worst slack|tns)" $(ECO1)/reports/eco_timing.rpt 2>/dev/null || true
+.PHONY: hagg_eco1-route hagg_eco1-eco
+hagg_eco1-route: $(ECO1)/route.odb
+hagg_eco1-eco: $(ECO1)/eco.odb
 $(ECO1)/final.stamp: $(ECO1)/eco.odb flow/lib/final.tcl flow/lib/timing_report.tcl constraints/hagg_func.sdc \
     constraints/hagg_shift.sdc constraints/margins.sdc $(LAYOUT_LIB) flow/hagg_eco1/setup.tcl $(hagg_VIEWS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))

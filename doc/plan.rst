@@ -529,6 +529,18 @@ Clock, scan and reset
 
 The new flops are scan flops (``SDFHx1``) from the start. Each takes its clock from the nearest leaf net of the ``core_clk`` tree that clocks ungated flops and has fewer than 20 sinks, the tree's cluster size, at most 60 um from the leaf's driver, so the tree is not rebuilt and no leaf grows past its design (Design review, E6). Each counter's 32 flops join the ``core_clk`` chain whose flop lies nearest to them, ahead of that flop and ordered by location, so two chains grow by 32 flops at most, against the limit of 1,200 (E7). The scan enable comes from the net that serves that flop. Every chain of the top is traced again from its scan input after the edit, and the ECO writes its own chain report (E5). The reset reaches the counters through copies of the reset terms, fed from the reset synchronizers' flops.
 
+Routing
+~~~~~~~
+
+This section was added after run eco1-05, in which the top's own route stage moved about 1,180 start nets around the new cells and missed the bound on rerouted nets below. The detailed router moves routed wires of other nets to make way, dont_touch or not, so the ECO routes with the start wires held (``flow/hagg_eco1/held_route.tcl``):
+
+- Start wires on M2, and vias from M1 and M2, that cross a new cell would shut its pins in, so the nets that own them give up their wires first. These are the only start nets rerouted besides the 56 that gain or lose a pin.
+- Every other routed signal net is held for the route: its wire is detached from it, and its shapes stand as special wires of that net, which the router keeps as they are. The router then routes only the nets without wires.
+- The clock tree's nets keep their wires as ordinary nets instead. A special net carries no routing rule, so a held clock wire would get new wires at the layer's own spacing rather than the tree's double spacing, and the coupling made the tree 20 ps slower at SS (run eco1-07). The router may move a clock net, and two of them moved (run eco1-09).
+- Each held net then gets its own wire back, unchanged. Nets named by any marker would give up their wires and route again, up to three rounds.
+
+The repair on extracted wires (the eco stage) routes its few cells the same way. Its slew repair runs with ``scan_mode`` free, because case analysis at 0 leaves the test-mode nets untimed, and sign-off's electrical check counts their slews (run eco1-06).
+
 Frozen set and targets
 ~~~~~~~~~~~~~~~~~~~~~~
 

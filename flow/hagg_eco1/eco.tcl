@@ -1,10 +1,5 @@
 # repair on extracted wires, of the ECO's own cells and the nets that reach them
-set start_cells [dict create]
-set stream [open $build/start_cells.txt]
-foreach name [split [string trim [read $stream]] \n] {
-  dict set start_cells $name 1
-}
-close $stream
+set start_cells [read_start_cells]
 
 set kept_cells {}
 set kept_nets {}
@@ -28,7 +23,11 @@ foreach net [[ord::get_db_block] getNets] {
 foreach object [concat $kept_cells $kept_nets] {
   $object setDoNotTouch 1
 }
+# Slews are repaired with scan_mode free: held at 0, it leaves the test-mode nets untimed, and
+# sign-off's electrical check counts their slews (run eco1-06).
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
 
 # The new leaves load their parents a little, and a start flop under those parents can lose a
