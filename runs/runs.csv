@@ -38,3 +38,7 @@ eco1-03,hagg_eco1,final,4.0,0,2.1,0,0,82735,6e4b4f2,cones copied apart and read 
 eco1-04,hagg_eco1,final,10.6,0,-2.1,0,0,82735,6e4b4f2,nets renamed; each counter on two new leaves of 16; hold -2.1 ps on a start scan link under a loaded parent
 eco1-05,hagg_eco1,final,10.6,0,4.9,0,0,82735,e66628c,hold buffers allowed on start nets; 512 cells added; no start cell moved or resized; nets_rerouted 1751 against 1200
 release-1.1,all,signoff,51.6,0,4.5,0,0,82735,fa254a7,clean checkout: make signoff PASS hagg_bucket and hagg and OPEN hagg_eco1 (nets_rerouted); at e55cb6e the manifest refused OPEN (36 min 33 s); at fa254a7 the same and the hand-off (39 min 30 s); --release PASS hagg_bucket and hagg and FAIL hagg_eco1; 46 partition and 7 top DRC draws clean
+eco1-06,hagg_eco1,final,13.6,0,3.2,0,0,82735,3f12297,working tree on 3f12297: route with start wires held as special nets after 376 nets over new cells gave up theirs; nets_rerouted 936; sign-off electrical failed on a reset term from scan_mode (337.5 ps against 320)
+eco1-07,hagg_eco1,final,13.6,0,3.2,0,0,82735,3f12297,working tree on 3f12297: slew repair with scan_mode free; SIGNOFF PASS with setup 32.2 ps and hold 1.05 ps but the core clock tree 20 ps slower at SS: held clock wires lost their spacing rule
+eco1-08,hagg_eco1,route,,,,0,9730,82735,3f12297,working tree on 3f12297: held clock shapes grown by the rule's spacing; 9730 markers against start neighbours; stopped
+eco1-09,hagg_eco1,final,12.6,0,4.9,0,0,82735,2893a9d,clock-rule nets left to the router; SIGNOFF PASS; 513 cells added; 0 moved or resized; nets_rerouted 940 against 1200; sign-off setup 30.4 ps hold 4.4 ps; recorded

@@ -36,16 +36,16 @@ hagg_eco1,bench_sweep_tuples_per_kcycle,1699
 hagg_eco1,bench_uniform_tuples_per_kcycle,1747
 hagg_eco1,bench_workload_end_ns,13467
 hagg_eco1,bench_workload_start_ns,2151
-hagg_eco1,cell_area_um2,5854.21
+hagg_eco1,cell_area_um2,5854.28
 hagg_eco1,core_area_um2,26926.3
 hagg_eco1,die_area_um2,82735.1
 hagg_eco1,excepted_endpoints,476
 hagg_eco1,exceptions,13
-hagg_eco1,hold_slack_ns,0.00447
+hagg_eco1,hold_slack_ns,0.004445
 hagg_eco1,max_delays_ns,8.943
 hagg_eco1,period_ns,0.943
-hagg_eco1,power_mw,339.204
-hagg_eco1,setup_slack_ns,0.051611
+hagg_eco1,power_mw,339.216
+hagg_eco1,setup_slack_ns,0.03039
 hagg_eco1,synth_cells,23293
 hagg_eco1,timed_endpoints,39477
-hagg_eco1,wire_length_um,754381
+hagg_eco1,wire_length_um,754650

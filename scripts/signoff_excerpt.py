@@ -28,6 +28,8 @@ def main():
     build = arguments.build
     replacements = {str(build.resolve()): "build", os.path.abspath(build): "build", f"{PROJECT}/": "",
                     str(PROJECT): "."}
+    # a path relative to the run's folder climbs to the root first
+    text = re.sub(r"(?:\.\./)+" + re.escape(str(build.resolve()).lstrip("/")), "build", text)
     for prefix in sorted(replacements, key=len, reverse=True):
         text = text.replace(prefix, replacements[prefix])
 
