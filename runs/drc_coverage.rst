@@ -3,7 +3,7 @@ DRC coverage of the partition and ECO 1's top
 
 Sign-off runs the flow's KLayout deck on a sample of windows of each die, 36 of the partition's 90
 and 168 of the top's 840, and each ``--seed`` draws another sample. Further draws were run on the
-GDS files that release 1.1 hands off, each with ``signoff run --only drc --seed N`` in a folder of
+GDS files that release 1.2 hands off (the partition's is also release 1.1's), each with ``signoff run --only drc --seed N`` in a folder of
 its own. Sign-off does not list the windows that it draws, so ``scripts/drc_coverage.py``
 estimates them from the window files that each run leaves, and the coverage below is that
 estimate. No draw of either die found a judged marker.
@@ -97,32 +97,33 @@ The deck has not checked these two windows in any draw of this GDS.
 DRC draws of ECO 1's top
 ------------------------
 
-ECO 1's top (run eco1-05) is divided into 56 x 15 windows of 9.913 x 9.936 um, of which 700 touch
-the notched die. The draws were made on::
+ECO 1's top (run eco1-09, handed off in release 1.2) is divided into 56 x 15 windows of
+9.913 x 9.936 um, of which 700 touch the notched die. The draws were made on::
 
    build/hagg_eco1/final/hagg.gds
-   sha256 c5293253d361c8927ef3983a7de42bdc55633630ea4aad75555ddee9634427fa
+   sha256 dfbb346266f070ea8697c606e081a748a0371bee585c745e0cb9075fa668b6e9
 
 .. table:: DRC draws of hagg_eco1 (seconds of the drc check, run side by side at ``-j 4``)
 
    ==============================  =======  ==============  =============  =======
    Draw                            Windows  Judged markers  Stock markers  Seconds
    ==============================  =======  ==============  =============  =======
-   default (sign-off, --record)        168               0         353987   2110.4
-   seed 2                              168               0         351901   1916.2
-   seed 3                              168               0         349292   1896.0
-   seed 4                              168               0         349021   1907.7
-   seed 5                              168               0         351690   2013.8
-   seed 6                              168               0         358681   2011.3
-   seed 7                              168               0         351696   2012.9
+   default (sign-off, --record)        168               0         353858   1432.4
+   seed 2                              168               0         351737   1437.0
+   seed 3                              168               0         349192   1401.6
+   seed 4                              168               0         349494   1926.9
+   seed 5                              168               0         352049   1912.6
+   seed 6                              168               0         358239   1985.1
+   seed 7                              168               0         351734   1954.7
    ==============================  =======  ==============  =============  =======
 
 Each draw holds one to three window files with nothing but one cell, whose window cannot be told,
 and these are left out of the estimate. The seven draws cover 324 of the 840 windows (38.6%), 321
-of the 700 that touch the die. Every window that holds one of the 512 new cells is among them,
-the last two (14,1 and 34,3) from seeds 5 to 7. Rows 0 to 4, the strip of the top's own cells,
-are drawn again and again, while the windows over the partitions come up once in a few draws.
-The count of draws that covered each window, row 0 at the bottom (``.`` for none)::
+of the 700 that touch the die. Every window that holds one of the 513 new cells is among them;
+the least drawn of those (14,1, 23,2 and 28,2) came up in one draw each. Rows 0 to 4, the strip
+of the top's own cells, are drawn again and again, while the windows over the partitions come up
+once in a few draws. The count of draws that covered each window, row 0 at the bottom (``.`` for
+none)::
 
          0         1         2         3         4         5     
          01234567890123456789012345678901234567890123456789012345
@@ -137,10 +138,13 @@ The count of draws that covered each window, row 0 at the bottom (``.`` for none
        6 ..1............1..11.........11.1.1.......              
        5 .1.......1................11.....1..1....2              
        4 4255454564756355465377765474547545646556566435523243.31.
-       3 5234457353445546643376437656443663155776765454336.451.2.
-       2 5132155544355535543756715642114255546574577563425.23121.
-       1 1252246422643511525462645633..3444756331453575756343....
-       0 .11.3455143443.353545345542...1347252...576467673365.1..
+       3 5234457453445546643376437656443663166776665454336.451.2.
+       2 5132155534355535543756715642114255546574577563425.23121.
+       1 1252246422643511536462645633..3444656331453575756343....
+       0 .11.3455143443.353535345542...1347252...575467673365.1..
+
+The same seven seeds drew the same windows on the GDS of run eco1-05 (sha256 ``c5293253``,
+release 1.1), and found no judged marker there either.
 
 At some 32 minutes of four cores a draw, and with a few windows over the partitions in each, a
 coverage of 95% of the top is out of reach of further draws. The top stays at 38.6%, and the

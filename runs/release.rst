@@ -1,3 +1,89 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 4db1578. Its partition is release 1.0's (run bucket-09), and its top is
+ECO 1's (run eco1-09), made on release 1.0's routed top (run top-17) with the ECO's changes
+routed while release 1.0's wires were held (Plan, ECO 1, Routing). All three configurations give
+SIGNOFF PASS, ``hagg_eco1`` with its frozen set and goals: 513 cells added, none moved, resized or
+removed, and 940 nets rerouted against 1,200. The top's DRC draws cover 38.6% of its windows
+against 95%, which stays listed in ``signoff/pending``.
+
+How it was run
+--------------
+
+Commit 4db1578 was cloned into a new folder with an empty build folder, and ``make signoff
+RUN=release-1.2`` ran there with four threads for the layout steps. It rebuilt release 1.0's two
+levels from the RTL and ECO 1's top from release 1.0's routed database, signed off all three,
+ran every own check on both tops and wrote the hand-off. The GDS files came out equal, byte for
+byte, to those of the runs whose figures were recorded (sha256 ``bdf7c358`` for the partition,
+``cb196c5c`` for release 1.0's top and ``dfbb3462`` for ECO 1's top), so the DRC draws below,
+which were run on the working build, hold for the release. The ``--release`` runs were made in
+the release folder, each with its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff RUN=release-1.2`` at 4db1578
+     - SIGNOFF PASS for ``hagg_bucket`` (28 checks), ``hagg`` (29) and ``hagg_eco1`` (31), each
+       with ``record`` passed against ``runs/signoff.csv``; every own check passed on both tops
+       (floorplan and scan targets, SLVT share, scan shift, four-state check, insert latency,
+       count overflow run, flat timing, the drop at every partition pin); the hand-off: 23 files
+       under ``build/handoff`` whose manifest names the commit (tree clean), run release-1.2,
+       ``hagg: SIGNOFF PASS``, ECO 1 and the start database's sha256 ``b817d739``; every
+       checksum verified by ``sha256sum -c``
+     - 57 min 24 s
+   * - ``signoff run --release``, ``hagg_bucket``
+     - SIGNOFF PASS (28 checks)
+     - 14 min 31 s
+   * - ``signoff run --release``, ``hagg``
+     - SIGNOFF PASS (29 checks)
+     - 40 min 54 s
+   * - ``signoff run --release``, ``hagg_eco1``
+     - SIGNOFF PASS (31 checks), its frozen set and goals included
+     - 42 min 11 s
+
+The times are those of these runs, which shared the machine with each other and with the DRC
+draws, at up to 23 busy cores on 15, so they are longer than the run alone takes (release 1.1's
+took 39 min 30 s).
+
+Further DRC draws
+-----------------
+
+ECO 1's top was drawn 7 times on the released GDS (``dfbb3462``), the default draw of its sign-off
+run and seeds 2 to 7, each with its own folder, and the partition's 46 draws of release 1.1 hold,
+since its GDS is unchanged. No draw found a judged marker. The draws cover 97.8% of the
+partition's windows and 38.6% of the top's, every window that holds a new cell among them (runs,
+DRC coverage of the partition and ECO 1's top).
+
+Figures
+-------
+
+.. list-table:: Release 1.2 against the targets
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Release 1.2
+   * - core_clk setup at SS, both levels and flat
+     - slack >= 0
+     - partition +207.7 ps, top +30.4 ps, flat +30.4 ps
+   * - Hold at SS, TT and FF, both modes
+     - slack >= 0
+     - partition +4.7 ps, top +4.4 ps, flat +4.4 ps
+   * - Static IR drop, worst rail
+     - 3% (1% + 2%)
+     - 0.55% + 1.71% = 2.23% at sign-off's node, 1.37% at the worst partition pin (estimates)
+   * - Throughput, uniform keys and with sweeps
+     - 1,600 and 1,400 per 1,000 cycles
+     - 1,747 and 1,699
+   * - ECO 1: cells added, moved, resized; nets rerouted
+     - at most 550, 0, 0; at most 1,200
+     - 513, 0, 0; 940
+
 Release 1.1
 ===========
 

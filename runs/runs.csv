@@ -42,3 +42,4 @@ eco1-06,hagg_eco1,final,13.6,0,3.2,0,0,82735,3f12297,working tree on 3f12297: ro
 eco1-07,hagg_eco1,final,13.6,0,3.2,0,0,82735,3f12297,working tree on 3f12297: slew repair with scan_mode free; SIGNOFF PASS with setup 32.2 ps and hold 1.05 ps but the core clock tree 20 ps slower at SS: held clock wires lost their spacing rule
 eco1-08,hagg_eco1,route,,,,0,9730,82735,3f12297,working tree on 3f12297: held clock shapes grown by the rule's spacing; 9730 markers against start neighbours; stopped
 eco1-09,hagg_eco1,final,12.6,0,4.9,0,0,82735,2893a9d,clock-rule nets left to the router; SIGNOFF PASS; 513 cells added; 0 moved or resized; nets_rerouted 940 against 1200; sign-off setup 30.4 ps hold 4.4 ps; recorded
+release-1.2,all,signoff,30.4,0,4.4,0,0,82735,4db1578,clean checkout: make signoff PASS hagg_bucket hagg and hagg_eco1 with every own check and the hand-off (57 min 24 s on a shared machine); GDS equal to the recorded runs; --release PASS for all three; 7 top DRC draws of the eco1-09 GDS clean
