@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the block's boundary, each written in a session of its own corner from constraints without a port driver, with the partitions represented by their own Liberty views as in the top's sign-off. Flat timing of both netlists with their parasitics gave a worst setup slack of +51.6 ps and hold of +4.5 ps, the same as with the partitions' views (Port timing, run eco1-05), because the worst paths now lie in the top's own counters. The boundary arcs themselves were not compared with flat timing path by path. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
+The top level ``hagg`` is a hard block in ASAP7 that the chip places whole. It holds four copies of the bucket partition ``hagg_bucket`` and the eight ``fakeregfile_128x64`` macros of the spill buffer, and it carries its own power grid up to M9. ``make handoff`` writes its database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and a plain SDC of each mode to ``build/handoff/hagg``, with a manifest of checksums and figures. The LEF's size is the bounding box, and its obstructions follow the notched outline on every layer, so the notch is free for the chip's wires. The Liberty views are timing models of the block's boundary, each written in a session of its own corner from constraints without a port driver, with the partitions represented by their own Liberty views as in the top's sign-off. Flat timing of both netlists with their parasitics gave a worst setup slack of +30.4 ps and hold of +4.4 ps on the top handed off, the same as with the partitions' views (runs, ECO 1; run eco1-09), because the worst paths now lie in the top's own counters. The boundary arcs themselves were not compared with flat timing path by path. What the ports do is specified in Interface, and the budgets behind the figures are derived in Plan.
 
 Every figure below names the run of ``runs/runs.csv`` that it comes from. The block handed off is ECO 1's top (run eco1-09), which is release 1.0's routed top (run top-17) with the registers ``IN_STALLS`` and ``OUT_STALLS`` added, and its partitions are run bucket-09. ECO 1 moved no cell of top-17 and changed neither its pins nor its outline, so the pin tables, the outline and the grid below hold for both. ``runs/signoff.csv`` holds the figures that sign-off recorded, and the run of release 1.2 rebuilt every level from a clean checkout and reproduced them. ECO 1's top is signed off with its frozen set and its own targets: 513 cells added, none moved or resized, and 940 nets rerouted against 1,200 (README, Status).
 
