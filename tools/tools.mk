@@ -8,7 +8,7 @@ synthesize = echo "synthesis: $(1)"; mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/
 
 # one layout step: $(1) block, $(2) step script under flow/lib, $(3) further environment
 layout = echo "layout: $(1) $(2) $(3)"; mkdir -p $(BUILD)/$(1)/logs; \
-  $(3) LAYOUT_HOOKS=tools/hooks.tcl BLOCK=$(1) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  $(3) LAYOUT_HOOKS=tools/hooks.tcl BLOCK=$(1) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(call top_of,$(1)).v \
   BLOCK_LEFS="$($(1)_LEFS)" BLOCK_LIBS_SS="$($(1)_LIBS_SS)" BLOCK_LIBS_FF="$($(1)_LIBS_FF)" BLOCK_LIBS_TT="$($(1)_LIBS_TT)" \
     timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl \
     > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
