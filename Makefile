@@ -59,6 +59,31 @@ hagg_LIBS_FF := $(abspath $(BUCKET_LIB_FF))
 hagg_LIBS_TT := $(abspath $(BUCKET_LIB_TT))
 
 
+# A block's folder and flow are named for the block, its files for the module at its top: a
+# speed grade's block holds the same module as the release's.
+top_of = $(or $(top_of_$(1)),$(1))
+
+# speed grade 1.2 GHz: core_clk at 833 ps (Plan, Speed grade 1.2 GHz)
+# The grade's partition is release 1.0's layout, copied into a folder of its own where its views
+# and plain SDC are written under the grade's constraints. The grade's top is laid out anew from
+# release 1.2's RTL with the grade's own patches, on release 1.0's floorplan.
+G_BUCKET := $(BUILD)/hagg_bucket_1200
+G_TOP := $(BUILD)/hagg_1200
+top_of_hagg_bucket_1200 := hagg_bucket
+top_of_hagg_1200 := hagg
+G_BUCKET_LEF := $(G_BUCKET)/abstract/hagg_bucket.lef
+G_BUCKET_LIB_SS := $(G_BUCKET)/abstract/hagg_bucket_ss.lib
+G_BUCKET_LIB_FF := $(G_BUCKET)/abstract/hagg_bucket_ff.lib
+G_BUCKET_LIB_TT := $(G_BUCKET)/abstract/hagg_bucket_tt.lib
+hagg_1200_LEFS := $(abspath $(G_BUCKET_LEF))
+hagg_1200_LIBS_SS := $(abspath $(G_BUCKET_LIB_SS))
+hagg_1200_LIBS_FF := $(abspath $(G_BUCKET_LIB_FF))
+hagg_1200_LIBS_TT := $(abspath $(G_BUCKET_LIB_TT))
+hagg_1200_VIEWS := $(G_BUCKET_LEF) $(G_BUCKET_LIB_SS) $(G_BUCKET_LIB_FF) $(G_BUCKET_LIB_TT)
+# the release's scripts that the grade's own source
+hagg_bucket_1200_BASE := flow/hagg_bucket/setup.tcl constraints/hagg_bucket_shift.sdc
+hagg_1200_BASE := flow/hagg/setup.tcl flow/hagg/floorplan.tcl flow/hagg/grid.tcl flow/hagg/clock.tcl flow/hagg/eco.tcl
+
 LAYOUT_LIB := flow/lib/common.tcl flow/lib/checks.tcl tools/hooks.tcl $(KIT_STAMP)
 LAYOUT_SETTINGS = $(THREADS) $(DONT_USE)
 
@@ -110,7 +135,7 @@ route_FROM := groute
 eco_FROM := route
 final_FROM := eco
 
-floorplan_INPUTS = $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl \
+floorplan_INPUTS = $(BUILD)/$(1)/synth/$(call top_of,$(1)).v flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)_func.sdc
 place_INPUTS = flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/timing_report.tcl
 clock_INPUTS = flow/lib/clock.tcl flow/lib/timing_report.tcl flow/$(1)/clock.tcl
@@ -125,7 +150,7 @@ hagg_VIEWS := $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
 
 define stage_rule
 $(BUILD)/$(1)/$(2).stamp: $(if $($(2)_FROM),$(BUILD)/$(1)/$($(2)_FROM).odb) $(call $(2)_INPUTS,$(1)) \
-    $(LAYOUT_LIB) flow/$(1)/setup.tcl $($(1)_VIEWS) FORCE
+    $(LAYOUT_LIB) flow/$(1)/setup.tcl $($(1)_VIEWS) $($(1)_BASE) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@$$(call layout,$(1),$(2))
@@ -133,7 +158,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
-$(foreach block,hagg_bucket hagg,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
+$(foreach block,hagg_bucket hagg hagg_1200,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
 
 # each mode's constraints read alone on the floorplan: no unmatched name, no open endpoint
 $(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/modes.tcl constraints/%_func.sdc \
@@ -144,22 +169,22 @@ $(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/mod
 
 # each level seen from above: its LEF, and a Liberty view from a session of its own for each
 # corner, all from the routed and extracted layout
-views_of = $(addprefix $(BUILD)/$(1)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
+views_of = $(addprefix $(BUILD)/$(1)/abstract/$(call top_of,$(1)),.lef _ss.lib _tt.lib _ff.lib)
 views: abstract $(call views_of,hagg)
 abstract: $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
 
 define views_rule
 $(BUILD)/$(1)/abstract/views.stamp: $(BUILD)/$(1)/final.odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl \
-    constraints/$(1)_func.sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) FORCE
+    constraints/$(1)_func.sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) $($(1)_BASE) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/abstract/views.stamp
+$(BUILD)/$(1)/abstract/$(call top_of,$(1)).lef $(BUILD)/$(1)/abstract/$(call top_of,$(1))_ss.lib &: $(BUILD)/$(1)/abstract/views.stamp
 	@$$(call layout,$(1),abstract,CORNER=SS,_ss)
-$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/views.stamp
+$(BUILD)/$(1)/abstract/$(call top_of,$(1))_ff.lib: $(BUILD)/$(1)/abstract/views.stamp
 	@$$(call layout,$(1),abstract,CORNER=FF,_ff)
-$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/abstract/views.stamp
+$(BUILD)/$(1)/abstract/$(call top_of,$(1))_tt.lib: $(BUILD)/$(1)/abstract/views.stamp
 	@$$(call layout,$(1),abstract,CORNER=TT,_tt)
 endef
-$(foreach block,hagg_bucket hagg,$(eval $(call views_rule,$(block))))
+$(foreach block,hagg_bucket hagg hagg_bucket_1200 hagg_1200,$(eval $(call views_rule,$(block))))
 
 # Each mode's constraints are read on the final layout and written as plain SDC, which is then
 # read alone on the final netlist. Its slack at every corner must equal that under the
@@ -167,9 +192,9 @@ $(foreach block,hagg_bucket hagg,$(eval $(call views_rule,$(block))))
 MODES := func shift
 define mode_sdc_rule
 $(BUILD)/$(1)/final/sdc_$(2).stamp: $(BUILD)/$(1)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl \
-    constraints/$(1)_$(2).sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) FORCE
+    constraints/$(1)_$(2).sdc constraints/margins.sdc $(LAYOUT_LIB) $($(1)_VIEWS) $($(1)_BASE) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
-$(BUILD)/$(1)/final/$(1)_$(2).sdc: $(BUILD)/$(1)/final/sdc_$(2).stamp
+$(BUILD)/$(1)/final/$(call top_of,$(1))_$(2).sdc: $(BUILD)/$(1)/final/sdc_$(2).stamp
 	@$$(call layout,$(1),mode_sdc,MODE=$(2),_$(2))
 	@$$(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=project SDC=constraints/$(1)_$(2).sdc,_$(2)_project)
 	@$$(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=handoff SDC=$$@,_$(2)_handoff)
@@ -177,7 +202,7 @@ $(BUILD)/$(1)/final/$(1)_$(2).sdc: $(BUILD)/$(1)/final/sdc_$(2).stamp
 	  || { diff $(BUILD)/$(1)/reports/sdc_$(2)_{project,handoff}.rpt | head -20; \
 	       echo "$$@: slack differs from that under constraints/$(1)_$(2).sdc"; exit 1; }
 endef
-$(foreach block,hagg_bucket hagg,$(foreach mode,$(MODES),$(eval $(call mode_sdc_rule,$(block),$(mode)))))
+$(foreach block,hagg_bucket hagg hagg_bucket_1200 hagg_1200,$(foreach mode,$(MODES),$(eval $(call mode_sdc_rule,$(block),$(mode)))))
 
 # GDS: the routed DEF streamed with the cells' layouts, and at the top the partition's
 PYTHON := $(or $(PYTHON_EXE),python3)
@@ -202,17 +227,17 @@ picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(4))" PICTURE_DEF=$(1) PI
 define gds_rule
 $(BUILD)/$(1)/final/gds.stamp: $(BUILD)/$(1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(2) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.stamp
+$(BUILD)/$(1)/final/$(call top_of,$(1)).gds: $(BUILD)/$(1)/final/gds.stamp
 	@echo "gds: $$@"
-	@timeout $(STEP_TIMEOUT) $(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final/$(1).def --out $$@ \
+	@timeout $(STEP_TIMEOUT) $(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final/$(call top_of,$(1)).def --out $$@ \
 	  --tech $(KIT)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(2)) \
 	  --gds $(CELL_GDS) $(filter %.gds,$(2)) --allow-empty '(fakeram|fakeregfile).*' \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
 $(BUILD)/$(1)/final/picture.stamp: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl $(filter %.lef,$(2)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(3) $(4))
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/picture.stamp
-	@$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$(3),$(filter %.lef,$(2)),$(4))
+$(BUILD)/$(1)/final/$(call top_of,$(1)).png: $(BUILD)/$(1)/final/picture.stamp
+	@$$(call picture,$(BUILD)/$(1)/final/$(call top_of,$(1)).def,$$@,$(3),$(filter %.lef,$(2)),$(4))
 endef
 $(eval $(call gds_rule,hagg_bucket,,0.1))
 $(eval $(call gds_rule,hagg,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
@@ -330,6 +355,83 @@ $(ECO1)/final/hagg.gds: $(ECO1)/final/gds.stamp
 	  > $(ECO1)/logs/gds.log 2>&1 || { tail -20 $(ECO1)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO1)/logs/gds.log
 
+# Speed grade 1.2 GHz (Plan, Speed grade 1.2 GHz)
+# The grade's RTL is release 1.2's, rtl/ with ECO 1's patch, and then the grade's own patches,
+# each named for the report line that calls for it.
+GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch))
+G_TOP_RTL := $(patsubst rtl/%,$(G_TOP)/src/rtl/%,$(TOP_RTL))
+
+.PHONY: grade-src grade
+grade-src: $(G_TOP)/src/ready
+$(G_TOP)/src.stamp: $(TOP_RTL) $(wildcard tb/*.sv) $(ECO1_PATCHES) $(GRADE_PATCHES) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(G_TOP)/src/ready: $(G_TOP)/src.stamp
+	@echo "grade: patched sources in $(G_TOP)/src"
+	@rm -rf $(G_TOP)/src && mkdir -p $(G_TOP)/src
+	@cp -r rtl tb $(G_TOP)/src/
+	@$(foreach patch,$(ECO1_PATCHES) $(GRADE_PATCHES),patch -s -p1 -d $(G_TOP)/src < $(patch);)
+	@touch $@
+
+# the partition: release 1.0's layout and the files that the own checks read, copied
+G_BUCKET_COPIES := final.odb final/hagg_bucket.def final/hagg_bucket.v final/hagg_bucket.spef \
+  final/hagg_bucket.gds synth/hagg_bucket.v place.def reports/scan_chains.rpt
+$(G_BUCKET)/copy.stamp: $(addprefix $(BUCKET)/,$(G_BUCKET_COPIES)) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(addprefix $(G_BUCKET)/,$(G_BUCKET_COPIES)) &: $(G_BUCKET)/copy.stamp
+	@echo "grade: release 1.0's partition layout copied into $(G_BUCKET)"
+	@$(foreach file,$(G_BUCKET_COPIES),mkdir -p $(dir $(G_BUCKET)/$(file)) && cp $(BUCKET)/$(file) $(G_BUCKET)/$(file);)
+
+# the top: synthesized whole at 833 ps, then the top's layout steps
+$(G_TOP)/synth.stamp: $(TOP_RTL) $(ECO1_PATCHES) $(GRADE_PATCHES) constraints/hagg_1200_func.sdc \
+    constraints/margins.sdc tools/synth.tcl $(KIT_STAMP) $(G_BUCKET_LIB_SS) $(G_TOP)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(G_TOP)/src/ready,$^),$(LAYOUT_SETTINGS))
+$(G_TOP)/synth/hagg.v: $(G_TOP)/synth.stamp
+	@$(call synthesize_in,hagg,$(G_TOP_RTL),constraints/hagg_1200_func.sdc,SYNTH_BLOCK_LIBS=$(G_BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(G_TOP)/synth)
+
+$(eval $(call gds_rule,hagg_1200,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
+
+G_LATENCY := $(BUILD)/checks/insert_latency_1200.json
+$(BUILD)/checks/insert_latency_1200.stamp: $(TOP_RTL) $(ECO1_PATCHES) $(GRADE_PATCHES) $(wildcard macros/*.sv) \
+    scripts/insert_latency.py scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py \
+    $(KIT_STAMP) $(G_TOP)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(G_TOP)/src/ready,$^))
+$(G_LATENCY): $(BUILD)/checks/insert_latency_1200.stamp
+	python3 scripts/insert_latency.py --rtl $(G_TOP)/src/rtl --work $(BUILD)/checks/insert_latency_1200 --result $@
+
+grade: $(G_BUCKET)/final/hagg_bucket.gds $(call views_of,hagg_bucket_1200) $(MODES:%=$(G_BUCKET)/final/hagg_bucket_%.sdc) \
+  $(G_TOP)/final/hagg.gds $(call views_of,hagg_1200) $(MODES:%=$(G_TOP)/final/hagg_%.sdc) $(G_TOP)/final/hagg.png
+
+# sign-off of both grade configurations and the own checks on what they signed off
+.PHONY: signoff-grade
+signoff-grade: grade $(G_LATENCY)
+	@mkdir -p $(BUILD)/signoff
+	python3 scripts/power_sources.py $(G_TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_1200_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_1200_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of the grade's top"; exit 1; }
+	signoff run signoff/hagg_bucket_1200.toml | tee $(BUILD)/signoff/hagg_bucket_1200.log
+	signoff run signoff/hagg_1200.toml | tee $(BUILD)/signoff/hagg_1200.log
+	python3 scripts/check_floorplan.py $(G_BUCKET)/place.def --settings flow/hagg_bucket/setup.tcl \
+	  --chains $(G_BUCKET)/reports/scan_chains.rpt
+	python3 scripts/check_floorplan.py $(G_TOP)/place.def --settings flow/hagg/setup.tcl \
+	  --chains $(G_TOP)/reports/scan_chains.rpt
+	python3 scripts/vt_share.py $(G_TOP)/final/hagg.def $(G_BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg --netlist $(G_TOP)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --chains $(G_TOP)/reports/scan_chains.rpt --partition-chains $(G_BUCKET)/reports/scan_chains.rpt
+	scripts/xprop_check --netlist $(G_TOP)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --work $(BUILD)/checks/xprop_1200
+	FLAT_REPORTS=$(BUILD)/checks/flat_timing_1200 FLAT_CONSTRAINTS=constraints/hagg_1200 \
+	  FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_1200/layout/final.v \
+	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_1200/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_1200/parasitics/FF.spef \
+	  FLAT_PARTITION_NETLIST=$(BUILD)/signoff/hagg_bucket_1200/layout/final.v \
+	  FLAT_PARTITION_SPEF_SS=$(BUILD)/signoff/hagg_bucket_1200/parasitics/SS.spef \
+	  FLAT_PARTITION_SPEF_FF=$(BUILD)/signoff/hagg_bucket_1200/parasitics/FF.spef $(flat_timing)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(G_TOP)/final.odb PIN_IR_CONFIG=signoff/hagg_1200.toml \
+	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_1200 PIN_IR_PARTITION=$(BUILD)/signoff/hagg_bucket_1200 \
+	  PIN_IR=$(BUILD)/checks/pin_ir_1200
+	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_1200 OVERFLOW_RTL="$(G_TOP_RTL)" \
+	  OVERFLOW_BENCH="$(patsubst tb/%,$(G_TOP)/src/tb/%,$(BENCH_FILES))"
+
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json
 $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \
@@ -345,43 +447,54 @@ $(BUILD)/checks/insert_latency_eco1.stamp: $(TOP_RTL) eco/rtl.patch $(wildcard m
 $(ECO1_LATENCY): $(BUILD)/checks/insert_latency_eco1.stamp
 	python3 scripts/insert_latency.py --rtl $(ECO1)/src/rtl --work $(BUILD)/checks/insert_latency_eco1 --result $@
 
-# What chip integration takes from each level, and a manifest with their checksums, the commit,
-# the run and the figures of sign-off. RUN names the run; the build folder's name by default.
+# What chip integration takes from each level of each grade, and a manifest with their checksums,
+# the grade, the commit, the run and the figures of sign-off. RUN names the run; the build
+# folder's name by default.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_1200 := $(BUILD)/handoff_1200
 RUN = $(notdir $(realpath $(BUILD)))
-# The top is ECO 1's, made on release 1.0's routed top.
-LEVELS := hagg_bucket hagg
-level_folder_hagg_bucket := $(BUCKET)
-level_folder_hagg := $(ECO1)
-level_files = $(addprefix $(level_folder_$(1))/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \
-  $(addprefix $(level_folder_$(1))/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(level_folder_$(level))/final.odb $(call level_files,$(level)))
-SIGNOFF_REPORTS := $(BUILD)/signoff/hagg_bucket/report.json $(BUILD)/signoff/hagg_eco1/report.json
-HANDOFF_SIGNOFF := hagg_bucket=$(BUILD)/signoff/hagg_bucket/report.json hagg=$(BUILD)/signoff/hagg_eco1/report.json
+# the recorded layout run of each level that the build makes again
+LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco1-09
+LAYOUT_RUNS_1200 := hagg_bucket bucket-09, hagg top1200-01
+# $(1) level, $(2) its folder
+level_files = $(addprefix $(2)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \
+  $(addprefix $(2)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
 tree_state = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum)
 
 $(BUILD)/signoff/%/report.json:
 	@echo "$@ is missing: make signoff writes the reports whose figures the hand-off records"; exit 1
 
-$(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) scripts/kit_setup.py scripts/handoff_manifest.py $(SIGNOFF_REPORTS) \
-    $(ECO1_LATENCY) $(TOP)/final.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(RUN) $(tree_state))
-$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp
-	@echo "handoff: $(HANDOFF)"
-	@rm -rf $(HANDOFF) $(HANDOFF).new
-	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF).new/$(level); \
-	  cp $(level_folder_$(level))/final.odb $(HANDOFF).new/$(level)/$(level).odb; \
-	  cp $(call level_files,$(level)) $(HANDOFF).new/$(level)/;)
-	@cp scripts/kit_setup.py $(HANDOFF).new/
-	@python3 scripts/handoff_manifest.py --folder $(HANDOFF).new --run "$(RUN)" \
-	  $(HANDOFF_SIGNOFF:%=--signoff %) --eco "ECO 1" --start $(TOP)/final.odb --latency $(ECO1_LATENCY) \
-	  --out $(HANDOFF).new/manifest.txt
-	@mv $(HANDOFF).new $(HANDOFF)
+# $(1) hand-off folder, $(2) partition's folder, $(3) top's folder, $(4) partition's sign-off
+# configuration, $(5) top's, $(6) insert latency result, $(7) grade, $(8) layout runs, $(9) further
+# options of the manifest, $(10) further inputs
+define handoff_rule
+$(1).stamp: $(2)/final.odb $(call level_files,hagg_bucket,$(2)) $(3)/final.odb $(call level_files,hagg,$(3)) \
+    scripts/kit_setup.py scripts/handoff_manifest.py $(BUILD)/signoff/$(4)/report.json \
+    $(BUILD)/signoff/$(5)/report.json $(6) $(10) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(RUN) $$(tree_state))
+$(1)/manifest.txt: $(1).stamp
+	@echo "handoff: $(1)"
+	@rm -rf $(1) $(1).new
+	@mkdir -p $(1).new/hagg_bucket $(1).new/hagg
+	@cp $(2)/final.odb $(1).new/hagg_bucket/hagg_bucket.odb
+	@cp $(call level_files,hagg_bucket,$(2)) $(1).new/hagg_bucket/
+	@cp $(3)/final.odb $(1).new/hagg/hagg.odb
+	@cp $(call level_files,hagg,$(3)) $(1).new/hagg/
+	@cp scripts/kit_setup.py $(1).new/
+	@python3 scripts/handoff_manifest.py --folder $(1).new --run "$$(RUN)" --grade "$(7)" --layouts "$(8)" \
+	  --signoff hagg_bucket=$(BUILD)/signoff/$(4)/report.json --signoff hagg=$(BUILD)/signoff/$(5)/report.json \
+	  --latency $(6) $(9) --out $(1).new/manifest.txt
+	@mv $(1).new $(1)
+endef
+# The release grade's top is ECO 1's, made on release 1.0's routed top.
+$(eval $(call handoff_rule,$(HANDOFF),$(BUCKET),$(ECO1),hagg_bucket,hagg_eco1,$(ECO1_LATENCY),1.06 GHz$(COMMA) core_clk 943 ps,$(LAYOUT_RUNS),--eco "ECO 1" --start $(TOP)/final.odb,$(TOP)/final.odb))
+$(eval $(call handoff_rule,$(HANDOFF_1200),$(G_BUCKET),$(G_TOP),hagg_bucket_1200,hagg_1200,$(G_LATENCY),1.2 GHz$(COMMA) core_clk 833 ps,$(LAYOUT_RUNS_1200)))
 
-handoff: gds views pictures eco1 $(HANDOFF)/manifest.txt
+handoff: gds views pictures eco1 grade $(HANDOFF)/manifest.txt $(HANDOFF_1200)/manifest.txt
 
-# Sign-off of both levels and the project's own checks on what they signed off, then the
-# hand-off, which records sign-off's figures and so comes after it.
+# Sign-off of both levels, ECO 1's top and both levels of the 1.2 GHz grade, with the project's own
+# checks on what they signed off, then the hand-off, which records sign-off's figures and so comes
+# after it.
 signoff: gds views pictures overflow $(LATENCY)
 	@mkdir -p $(BUILD)/signoff
 	python3 scripts/power_sources.py $(TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_power.toml
@@ -400,6 +513,7 @@ signoff: gds views pictures overflow $(LATENCY)
 	$(call flat_timing)
 	@$(MAKE) --no-print-directory pin-ir
 	@$(MAKE) --no-print-directory signoff-eco1
+	@$(MAKE) --no-print-directory signoff-grade
 	@$(MAKE) --no-print-directory handoff
 
 # ECO 1's top: sign-off and the same own checks
@@ -428,6 +542,8 @@ excerpts:
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket.log runs/signoff/hagg_bucket.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg.log runs/signoff/hagg.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco1.log runs/signoff/hagg_eco1.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket_1200.log runs/signoff/hagg_bucket_1200.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_1200.log runs/signoff/hagg_1200.txt --build $(BUILD)
 
 # Static drop of the top's grid at every supply pin shape of the partitions, fed at the points of
 # the top's sign-off configuration and loaded with the power of the sign-off reports. Another top
@@ -471,12 +587,14 @@ pin-ir-bad:
 
 # the 20-bit count overflow, a bench run too long for the sign-off bench's time budget
 OVERFLOW := $(BUILD)/checks/overflow
+OVERFLOW_RTL = $(TOP_RTL)
+OVERFLOW_BENCH = $(BENCH_FILES)
 BENCH_FILES := $(shell python3 -c "import json; print(*json.load(open('designs/hagg.json'))['bench']['files'])")
 .PHONY: overflow
 overflow: $(KIT_STAMP)
 	@rm -rf $(OVERFLOW)
 	@python3 scripts/cell_models.py --kit $(KIT) $(OVERFLOW)/clock_gate.sv
-	@printf '%s\n' $(abspath $(TOP_RTL) $(wildcard macros/*.sv) $(OVERFLOW)/clock_gate.sv $(BENCH_FILES)) \
+	@printf '%s\n' $(abspath $(OVERFLOW_RTL) $(wildcard macros/*.sv) $(OVERFLOW)/clock_gate.sv $(OVERFLOW_BENCH)) \
 	  > $(OVERFLOW)/files.f
 	@$(call bench_run,$(OVERFLOW),count overflow,+test=count_overflow +seed=12)
 
@@ -496,7 +614,8 @@ include model/murphi/model.mk
 
 # continuous integration: model and cases, the bench with coverage and mutants at both levels, ECO 1's
 # patched bench, the partition through global placement with its floorplan, scan and equivalence
-# checks, and each level's constraints held to the limits before routing
+# checks, and each level's constraints, at 1.06 GHz and at the 1.2 GHz grade, held to the limits
+# before routing
 CI_OUT := $(BUILD)/ci/signoff
 ci: ci-place
 	python3 -m pytest -q tests
@@ -509,8 +628,14 @@ ci: ci-place
 	signoff run signoff/hagg_bucket.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket.early
 	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-top-netlist
 	signoff run signoff/hagg.toml --early $(BUILD)/ci/hagg/synth/hagg.v --out $(CI_OUT)/hagg.early
+	$(MAKE) --no-print-directory grade-src
+	signoff run signoff/hagg_bucket_1200.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket_1200.early
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-grade-netlist
+	signoff run signoff/hagg_1200.toml --early $(BUILD)/ci/hagg_1200/synth/hagg.v --out $(CI_OUT)/hagg_1200.early
 
 # the top with the partition as a bare box, whose views CI does not build
-.PHONY: ci ci-top-netlist
+.PHONY: ci ci-top-netlist ci-grade-netlist
 ci-top-netlist: $(KIT_STAMP)
 	@$(call synthesize,hagg,$(TOP_RTL),constraints/hagg_func.sdc,SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather)
+ci-grade-netlist: $(KIT_STAMP) $(G_TOP)/src/ready
+	@$(call synthesize_in,hagg,$(G_TOP_RTL),constraints/hagg_1200_func.sdc,SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(G_TOP)/synth)

@@ -116,7 +116,7 @@ if {$partition_spef eq "none"} {
 # trial on netlists that have no tree yet.
 set ideal [setting FLAT_IDEAL_CLOCKS 0]
 set ::clock_tree_built [expr {!$ideal}]
-read_sdc constraints/hagg_$mode.sdc
+read_sdc [setting FLAT_CONSTRAINTS constraints/hagg]_$mode.sdc
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 } else {

@@ -107,12 +107,16 @@ def main():
     parser.add_argument("--start", type=Path, help="the database that the change started from")
     parser.add_argument("--latency", type=Path, required=True, help="result of scripts/insert_latency.py --result")
     parser.add_argument("--run", required=True, help="name of the run that made the views")
+    parser.add_argument("--grade", required=True, help="speed grade and period, such as '1.2 GHz, core_clk 833 ps'")
+    parser.add_argument("--layouts", required=True,
+                        help="the recorded layout run of each level, such as 'hagg_bucket bucket-09, hagg eco1-09'")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
     folder = arguments.folder
-    if not arguments.run.strip():
-        fail("the run has no name")
+    for name in ("run", "grade", "layouts"):
+        if not getattr(arguments, name).strip():
+            fail(f"--{name} is empty")
     if not (folder / "kit_setup.py").is_file():
         fail(f"{folder}/kit_setup.py is missing")
 
@@ -143,7 +147,9 @@ def main():
 
     width = max(len(name) for name in figures[levels[0]])
     lines = ["Loviisa-HAGG hand-off", "",
+             f"grade: {arguments.grade}",
              f"run: {arguments.run}",
+             f"layout runs: {arguments.layouts}",
              f"commit: {commit}",
              f"tree: {'clean' if not changes else f'{len(changes)} paths differ from the commit'}",
              f"sign-off: {', '.join(sorted(versions))}"]
