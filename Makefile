@@ -83,6 +83,8 @@ hagg_1200_VIEWS := $(G_BUCKET_LEF) $(G_BUCKET_LIB_SS) $(G_BUCKET_LIB_FF) $(G_BUC
 # the release's scripts that the grade's own source
 hagg_bucket_1200_BASE := flow/hagg_bucket/setup.tcl constraints/hagg_bucket_shift.sdc
 hagg_1200_BASE := flow/hagg/setup.tcl flow/hagg/floorplan.tcl flow/hagg/grid.tcl flow/hagg/clock.tcl flow/hagg/eco.tcl
+# release 1.0's routed top, whose DEF gives the grade's pins
+hagg_1200_FLOORPLAN := $(BUILD)/hagg/final.odb
 
 LAYOUT_LIB := flow/lib/common.tcl flow/lib/checks.tcl tools/hooks.tcl $(KIT_STAMP)
 LAYOUT_SETTINGS = $(THREADS) $(DONT_USE)
@@ -136,7 +138,7 @@ eco_FROM := route
 final_FROM := eco
 
 floorplan_INPUTS = $(BUILD)/$(1)/synth/$(call top_of,$(1)).v flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl \
-  flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)_func.sdc
+  flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)_func.sdc $($(1)_FLOORPLAN)
 place_INPUTS = flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/timing_report.tcl
 clock_INPUTS = flow/lib/clock.tcl flow/lib/timing_report.tcl flow/$(1)/clock.tcl
 groute_INPUTS = flow/lib/groute.tcl flow/lib/timing_report.tcl
@@ -369,6 +371,8 @@ $(G_TOP)/src/ready: $(G_TOP)/src.stamp
 	@echo "grade: patched sources in $(G_TOP)/src"
 	@rm -rf $(G_TOP)/src && mkdir -p $(G_TOP)/src
 	@cp -r rtl tb $(G_TOP)/src/
+	@! grep -lE '^\+\+\+ b/rtl/hagg_(bucket|clock_gate|sram)' $(GRADE_PATCHES) /dev/null \
+	  || { echo "grade: the patches above change the partition, whose layout is release 1.0's"; exit 1; }
 	@$(foreach patch,$(ECO1_PATCHES) $(GRADE_PATCHES),patch -s -p1 -d $(G_TOP)/src < $(patch);)
 	@touch $@
 
@@ -403,8 +407,10 @@ grade: $(G_BUCKET)/final/hagg_bucket.gds $(call views_of,hagg_bucket_1200) $(MOD
 
 # sign-off of both grade configurations and the own checks on what they signed off
 .PHONY: signoff-grade
-signoff-grade: grade $(G_LATENCY)
+signoff-grade: grade $(G_LATENCY) $(TOP)/final.odb
 	@mkdir -p $(BUILD)/signoff
+	@cmp $(BUCKET)/final/hagg_bucket.gds $(G_BUCKET)/final/hagg_bucket.gds \
+	  && echo "grade: the partition's GDS is release 1.0's, byte for byte"
 	python3 scripts/power_sources.py $(G_TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_1200_power.toml
 	@cmp -s $(BUILD)/signoff/hagg_1200_power.toml signoff/hagg_power.toml || \
 	  { echo "signoff/hagg_power.toml does not match the grid of the grade's top"; exit 1; }
