@@ -1,5 +1,18 @@
+# Flat timing counts the core_clk port budgets from the mean arrival over both levels'
+# registers, which sits some 20 ps before the top's own at FF because the partitions' registers
+# are clocked earlier than the top's. The core_clk inputs therefore keep 20 ps more hold through
+# the repair below, and the project's constraints are put back after it.
+source /opt/signoff/sdc.tcl
+set core_inputs [get_ports {in_valid[*] in_key0[*] in_value0[*] in_key1[*] in_value1[*] out_ready}]
+for {set bit 0} {$bit < 31} {incr bit} {
+  lappend core_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_inputs
+
 # release 1.0's repair on extracted wires
 source flow/hagg/eco.tcl
+
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
 
 # Setup repair at global route joined in_valid[0] straight to a rebuilt gate, and sign-off wants
 # a buffer or inverter between every input port and its logic, so such ports get a buffer again.
