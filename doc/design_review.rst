@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each fault below was found by working a concrete case through the plan before design work, and is fixed in Plan unless its row says otherwise.
+Each fault below was found by working a concrete case through the plan before design work, and is fixed in Plan unless its row says otherwise. Rows E1 to E7 were found before ECO 1's first run, and rows G1 to G16 by a reading of Plan, Speed grade 1.2 GHz before the grade's first detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,83 @@ Each fault below was found by working a concrete case through the plan before de
      - minor
      - Each counter joins the chain nearest to it, 32 flops each.
      - ECO 1 chain report
+   * - G1
+     - Speed grade: the plan took the top's clock insertion from release 1.0's tree (375 ps at SS), but the grade's top has a tree of its own, about 46 ps later at global route.
+     - minor
+     - The plan gives the grade's own mean arrival from sign-off: 418.4 ps at SS, 311.8 ps at TT and 251.4 ps at FF.
+     - Sign-off clock figures of the grade's top (``runs/signoff.csv``), Integration, Speed grade 1.2 GHz
+   * - G2
+     - Speed grade: the budget table had no row for ``in_ready`` or ``out_ready``, said that the tuple inputs reach a register with no logic, which ECO 1's stall flags changed, and let the insertion cancel, which the 5% derate on the reference arrival does not.
+     - minor
+     - The table has all four port rows. The plan names the flag paths (``in_valid[0]`` to ``in_stalls``, ``out_ready`` to ``out_stalls`` and the output clock gates) and the loss of some 40 ps on every input budget under the derate.
+     - Sign-off slack at SS, with the ``out_ready`` path to ``u_csr.out_stalls[1]`` as the top's worst path (+22.0 ps, runs, Speed grade 1.2 GHz)
+   * - G3
+     - Speed grade: the top does not keep 400 ps of every boundary path. On the sweep bus its side takes about 600 ps, so a partition laid out again could use its own 403 ps and miss at the top while passing alone.
+     - serious
+     - The plan gives the worst boundary path of each group on the routed top, and requires a partition laid out again to keep its ``sw_*`` outputs as flops at the pins or get a tighter output budget. The grade keeps release 1.0's partition.
+     - Boundary table of Plan, Speed grade 1.2 GHz, and flat timing of both levels in ``make signoff``
+   * - G4
+     - Speed grade: the top's drop was estimated at 1.94% against its 2% share, with no response named for a miss, and the grade's own logic draws 18% more than release 1.0's.
+     - serious
+     - The estimate is 1.95% with the grade's figures, and the response is named: closer M7 straps over the partitions, with M8, M9 and the feed unchanged. Sign-off read 1.93%.
+     - Sign-off ir of the grade's top, and ``make pin-ir`` on it
+   * - G5
+     - Speed grade: global route of the first placement was more crowded than release 1.0's, 6,859 tracks over 115% against 1,909, in a strip whose height was set as the lowest that routed.
+     - minor
+     - No gcell edge was short of tracks, so the first layout was routed as it stood, with a lower density in the strip's east end named as the next step. The router left no marker.
+     - Router markers of top1200-01 (runs table)
+   * - G6
+     - Speed grade: hold at FF was not planned, though the grade's tree is new and its hold buffers rose by 39%.
+     - minor
+     - The plan states the hold margins and that flat timing at FF checks hold across the boundary.
+     - Sign-off hold at FF and flat timing at FF in ``make signoff``
+   * - G7
+     - Speed grade: no top named its partition's run, so sign-off's level check took whichever ``hagg_bucket`` run on the same GDS ran last, the 943 ps or the 833 ps one, with its power.
+     - serious
+     - Each top's partition entry names its own grade's partition report.
+     - Sign-off levels check of each top
+   * - G8
+     - Speed grade: the grade's floorplan and frozen set read release 1.0's routed top DEF, which no rule listed, so ``make`` from an empty build folder could stop or race.
+     - serious
+     - The routed release top is a prerequisite of the grade's floorplan and of its sign-off.
+     - ``make signoff`` from an empty build folder (release record)
+   * - G9
+     - Speed grade: the plan gave no DRC draws for the new top, and nothing showed that the partition's GDS was release 1.0's.
+     - minor
+     - The grade's top gets the default draw and seeds 2 to 7, and ``make signoff`` compares the partition's GDS with release 1.0's byte for byte.
+     - DRC coverage of the grade's top (``runs/drc_coverage.rst``), the comparison in ``make signoff``
+   * - G10
+     - Speed grade: the plan cited a partition run that failed on its missing record, and no grade run was in the runs table.
+     - minor
+     - The plan cites bucket1200-b, which passed with its figures recorded, and every grade run has its row.
+     - ``runs/runs.csv``, ``runs/signoff.csv``
+   * - G11
+     - Speed grade: integration had no figures for the grade, and both grades hand off cells named ``hagg`` and ``hagg_bucket`` with different contents.
+     - minor
+     - Integration gives the grade's clocks, port timing, power and drop, and states that a chip takes one grade, whose views must not share a library with the other's.
+     - Integration, Speed grade 1.2 GHz, and the grade's manifest
+   * - G12
+     - Speed grade: the plan quoted 39.1 mW of macro power per partition, which is only what the configuration adds to the views' own.
+     - minor
+     - The plan quotes sign-off's 69.7 mW of macro power and 72.4 mW in all.
+     - Sign-off power of bucket1200-b
+   * - G13
+     - Speed grade: the partition's port skew margin is 0.32 ps, not 0.35 ps, and the plan did not say that the tree passed.
+     - minor
+     - The plan gives 41.33 ps against 41.65 ps and asks any later edit of the partition to pass its clock checks at 833 ps again.
+     - Sign-off clocks of the grade's partition
+   * - G14
+     - Speed grade: the paragraph on the ``OUT_STALLS`` increment cited rows and a record that did not exist, and said that synthesis built a faster adder, which it did not.
+     - minor
+     - The plan gives the path as synthesis built it, a chain of 19 OR gates at +98.5 ps at placement, and its cause, the ECO's placement.
+     - Runs, Speed grade 1.2 GHz
+   * - G15
+     - Speed grade: a grade patch could change a partition file whose layout is release 1.0's copy.
+     - minor
+     - ``make`` stops on a grade patch that touches a partition file.
+     - A patch of ``rtl/hagg_bucket.sv`` put into ``grade_1200/`` stopped ``make grade-src`` (runs, Speed grade 1.2 GHz)
+   * - G16
+     - Speed grade: the head mask path (-1.3 ps at global route) was left to the last repair with no step named if it did not close.
+     - minor
+     - The plan records the path after the repair on extracted wires (+35.2 ps).
+     - Runs, Speed grade 1.2 GHz

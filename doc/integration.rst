@@ -278,6 +278,50 @@ Partition
 
 ``hagg_bucket`` is placed only inside ``hagg``, and these notes serve a change of the top. Its 799 signal pins stand on the south edge on M5, in one stretch for each interface, and its supply pins are M6 straps across the core, which the top's M7 straps join. It routes M1 to M6. Every port is on ``core_clk``, with 400 ps outside in either direction in ``func`` and 2.0 ns in ``shift``, counted from the mean clock arrival as at the top. ``rst_n`` is a synchronous reset from the top's reset stage, and it must reach the feed and every partition on the same edge (Plan, Resets). Its chains, insertion and share of the drop are given in the tables above.
 
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster bin. It has the same function (release 1.2's, ECO 1's counters included), outline, pins, layers, grid, supply pins and bump positions, and its partition is the same layout (bucket-09, same GDS). Everything in the sections above holds for it except the figures below, which come from its sign-off runs (top1200-03, bucket1200-c). ``make handoff`` writes its views to ``build/handoff_1200``, with a manifest that names the grade, the period and the runs. Both grades' views carry the cell names ``hagg`` and ``hagg_bucket`` with different contents, so a chip takes the views of one grade, and the two must not be loaded into one library.
+
+.. list-table:: Figures that differ at the grade
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz (eco1-09)
+     - 1.2 GHz (top1200-03)
+   * - ``core_clk`` period in ``func``
+     - 943 ps
+     - 833 ps
+   * - Port budgets, in ps
+     - as in Port timing
+     - the same in ps, so the inside of the block keeps 110 ps less
+   * - Mean ``core_clk`` arrival at the top's port registers, SS, TT and FF
+     - 375, 277, 223 ps
+     - 418, 312, 251 ps
+   * - Widest from the mean at SS
+     - 20.9 ps (limit 47.15)
+     - 17.5 ps (limit 41.65)
+   * - Setup slack at SS, sign-off and flat
+     - +30.4 ps, +30.4 ps
+     - +22.0 ps, +18.6 ps
+   * - Hold slack at FF, sign-off and flat
+     - +4.4 ps, +4.4 ps
+     - +5.8 ps, +4.8 ps
+   * - Power, estimate
+     - 339.2 mW (64.1 mW a partition)
+     - 383.6 mW (72.4 mW a partition)
+   * - Static drop, ``VDD`` and ``VSS``, top's share
+     - 1.71%, 1.48%
+     - 1.93%, 1.67%
+   * - Static drop, worst rail, partition's share
+     - 0.55%
+     - 0.62%
+   * - Drop at the worst partition pin, with the partition's own
+     - 1.37%
+     - 1.55% (``u_bucket0`` on ``VSS``)
+
+The grade's worst setup path at SS is ``out_ready`` to the ``OUT_STALLS`` counter, so ``out_ready`` must arrive within its 490 ps budget. The drop counts the SRAMs at the macro power scaled by 1200/1060 (4.53 mW per ``fakeram_256x64``, 3.40 mW per ``fakeregfile_128x64``, 2.83 mW per ``fakeram7_256x32``) and is an estimate, as at 1.06 GHz.
+
 What the figures rest on
 ------------------------
 

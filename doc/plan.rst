@@ -568,3 +568,125 @@ Before the first ECO run the targets are set from the size of the change:
      - about 500 new nets and 60 start nets that gain or lose a pin (shared registers and ports, address bits, the holding register's inputs, clock leaves, scan links and scan enables), and as many again for neighbours that the router moves
 
 Timing, IR drop, DRC and every other limit are those of the top. The own checks (scan shift, X check, floorplan and scan targets, SLVT share, flat timing and insert latency) run on the ECO top too.
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade serves the chip's faster bin. It has release 1.2's function, ECO 1's ``IN_STALLS`` and ``OUT_STALLS`` included, with ``core_clk`` at 1.2 GHz, a period of 833 ps. Everything else is the specification's, as for release 1.x: ``cfg_clk`` at 200 MHz and asynchronous, scan shift at 100 MHz, the modes ``func`` and ``shift``, SS at 0.63 V and 100 C with 5% OCV and hold also at FF, 30 ps of setup and 8 ps of hold uncertainty, the same port delays in ps, the same layers, SLVT share and drop shares, an insert latency of at most 6 cycles and the same throughput targets. The grade's sign-off configurations are ``signoff/hagg_bucket_1200.toml`` and ``signoff/hagg_1200.toml``. They have their own design files at 0.833 ns, constraints per mode at the grade's period (``constraints/*_1200_*.sdc``) and build folders of their own (``build/hagg_bucket_1200``, ``build/hagg_1200``), and the top has release 1.x's power feed (``signoff/hagg_power.toml``). Each top names its own grade's partition run, because the partition runs of both grades judge the same GDS. A reviewer who had no part in it read this section before the grade's first detailed route, and its faults are rows G1 to G16 of Design review.
+
+Sources
+~~~~~~~
+
+The grade is built from release 1.2's RTL. ``make`` copies ``rtl/`` and ``tb/`` to ``build/hagg_1200/src``, applies ECO 1's patches (``eco/``) and then the grade's own patches in ``grade_1200/``, in name order. ``rtl/`` stays release 1.0's, so that ``make`` still rebuilds releases 1.0 and 1.2 unchanged. A grade patch is made only where a path cannot close in the layout, and each names the report line that calls for it. A patch may change only the top's modules, since the partition's layout is release 1.0's, and ``make`` stops on one that touches a partition file. No path called for a patch (Worst paths of the first placement), so ``grade_1200/`` does not exist and the grade's function at the ports is release 1.2's.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Path
+     - Derivation
+     - Budget (release 1.x)
+   * - Tuple input to register (``in_*``)
+     - 833 - 400 - 30
+     - 403 ps (513)
+   * - Register to ``in_ready``
+     - 833 - 400 - 30
+     - 403 ps (513)
+   * - Register to partial output (``out_*``)
+     - 833 - 490 - 30
+     - 313 ps (423)
+   * - ``out_ready`` to register or clock gate
+     - 833 - 490 - 30
+     - 313 ps (423)
+   * - Register port
+     - 5,000 - 2,000 - 30, each way
+     - 2,970 ps on ``cfg_clk`` (the same)
+   * - Clock crossings and reset pins
+     - one ``core_clk`` period
+     - 833 ps (943)
+   * - Partition ports
+     - 833 - 400 - 30
+     - 403 ps inside the partition (513)
+   * - Port skew, port registers against the mean arrival
+     - 5% of the period
+     - 41.65 ps (47.15); the trees aim for 30 ps as before
+
+The port delays stay in ps, since the blocks beside the engine keep their own paths, so the whole 110 ps of the shorter period come out of the engine's own share. Two port flags carry logic since ECO 1. ``in_valid[0]`` selects the next count of the 32 ``in_stalls`` flops, and ``out_ready`` selects the next count of ``out_stalls`` and enables the output stage's clock gates, whose enable check sees the gate's early clock. Sign-off counts every port budget from the mean arrival of the clock at the registers, but the 5% derate acts on that arrival too. An input is launched from the late arrival and captured on an early one, with no reconvergence credit for the port's side, so a tree of about 420 ps takes some 40 ps off every input budget before any logic. The ``out_ready`` flag paths are therefore the ones to watch, and they are recorded at each stage (runs, Speed grade 1.2 GHz).
+
+The partition boundary is registered on both sides, and the top keeps the same 400 ps for its side of it, so the whole 110 ps come out of the partition's inside. Release 1.0's partition judged at 833 ps has its worst path on a port, from ``rst_n`` through its buffer tree to ``u_compare.accumulate_hit_read[1]``, with +97.7 ps at SS (run bucket1200-b; +207.7 ps at 943 ps). The top's side of each boundary group was measured on the routed grade top with the partition's timing views:
+
+.. list-table:: Worst boundary paths at SS on the routed top (top1200-01)
+   :header-rows: 1
+
+   * - Group
+     - Into the partitions
+     - Out of the partitions
+   * - Tuple links (``lk_*``)
+     - +323.3 ps
+     - +479.4 ps (credits)
+   * - Partials (``pq_*``)
+     - +236.6 ps (credits)
+     - +108.8 ps
+   * - Sweep bus (``sw_*``)
+     - +189.5 ps
+     - +69.9 ps
+   * - Status (``st_*``)
+     -
+     - +371.5 ps
+   * - ``rst_n``
+     - +123.7 ps
+     -
+   * - Scan chain ends (``scan_*``)
+     - from top ports, 400 ps budget
+     - +87.3 ps
+
+The split is uneven on the sweep bus. The partition drives each ``sw_*`` pin from a flop at the pin in about 160 ps after its clock pin, and the top ORs the four buses eastward through three gathers to the spill buffer's word register, whose gated clock arrives late. The top's side thus takes about 600 ps, which the partition's 400 ps budget would not allow if the partition used all of its own 403 ps. A partition laid out again must keep its ``sw_*`` outputs as flops at the pins, or get a tighter output budget, and flat timing of both levels checks the combined paths. The grade keeps release 1.0's partition, so neither arises now.
+
+The clock trees are the grade's own at the top and release 1.0's in the partition. The partition's ``core_clk`` reaches its registers 196 ps after its pin at SS. The top's tree is longer than release 1.0's, because its repairs added some 3,900 cells to the strip, and the mean arrival at its registers is 418.4 ps at SS, 311.8 ps at TT and 251.4 ps at FF (top1200-01; release 1.2 had 375.2 ps at SS). Port skew binds in the partition, which read 41.33 ps against the grade's 41.65 ps (bucket1200-b), 0.32 ps inside the bound, so any later edit of the partition must pass its clock checks at 833 ps again.
+
+Hold is closed at FF with release 1.0's repair margins, 8 ps in the partition and 4 ps at the top. Release 1.0's partition keeps +4.7 ps at FF, and the top's repair after the tree added 4,417 hold buffers. Flat timing of both levels at FF is the check on hold across the boundary, since hold inside a block reads a few ps worse flat than alone. Flat timing also counts the port budgets from the mean arrival over both levels' registers, which lies 18 to 28 ps before the top's own, because the partitions' registers are clocked earlier than the top's. The top's eco stage therefore repairs hold at the ``core_clk`` inputs with 20 ps more margin, and puts the project's constraints back after it (added after run top1200-02, whose flat hold missed by 3.4 ps at ``scan_in[24]``).
+
+The macros' power is scaled by 1200/1060: 4.53 mW per ``fakeram_256x64``, 3.40 mW per ``fakeregfile_128x64`` and 2.83 mW per ``fakeram7_256x32``. Sign-off adds these to the power that the SRAM views give, so a partition counts 69.7 mW in its macros and 72.4 mW in all (64.1 mW at 943 ps, bucket1200-b). Release 1.2's top read 1.71% of static drop against its share of 2% at 339.2 mW, and its partition 0.55% against 1%. Scaled by the partition's power (+12.9%) and the top's own logic (+18% at global route, from its extra repair cells), the top would read about 1.95% and the partition 0.62%. The grade keeps release 1.0's grid and bump array, so that the drop is read on the same feed. Should the top read more than 2%, the M7 straps over the partitions, which carry their current down to the M6 pins, are set closer, and M8, M9 and the feed points stay as they are. Sign-off read 1.93% on ``VDD`` at ``u_bucket1`` (top1200-03), so the grid stayed as it is.
+
+Floorplan
+~~~~~~~~~
+
+The partition keeps the outline of the RTL freeze. Release 1.0's partition (bucket-09) passed sign-off at 833 ps with the grade's port budgets (bucket1200-b), so the grade uses that layout unchanged. Its files are copied into the grade's folder, its GDS is compared byte for byte with release 1.0's in ``make signoff``, and only its views and plain SDC are written again, under the grade's constraints and one corner a session.
+
+The top keeps release 1.0's outline and pins, because the grade drops into the same place in the chip. Its floorplan is release 1.0's script (``flow/hagg/floorplan.tcl``): the partitions in one row with the same channels, the spill banks under the notch and the 48 um strip. Each signal pin is then placed where release 1.0's routed top DEF has it and fixed (``flow/hagg_1200/floorplan.tcl``), so the pin placer moves none, and sign-off's frozen set (``pins``, ``pin_order`` and ``outline`` from that DEF) checks it. That DEF is a prerequisite of the grade's floorplan. Placement, clock tree and wires are the grade's own, with release 1.0's flow settings: a placement density of 0.30, a skew target of 30 ps at the port registers, and repair margins of 10 ps for setup and 4 ps for hold. The grid is release 1.0's, so the power feed is the same.
+
+Global route of the first placement reported no overflow, but more crowding than release 1.0's: 6,859 tracks over 115% against 1,909, up to 140% near (450, 20) um at the output stage and the spill buffer, and 11% more wire. No gcell edge was short of free tracks, so the first layout went on to detailed routing as it stood, with a lower placement density in the strip's east end as the next step had the router left markers there.
+
+DRC is sampled by sign-off, 168 of the top's 840 windows a run. The grade's top gets the default draw and seeds 2 to 7, as release 1.2's top did, recorded with the window map. The partition's draws are release 1.0's (97.8% of its windows), since its GDS is the same.
+
+Worst paths of the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 833 ps gave 23,419 cells (9,128 flops), against 23,293 at 943 ps for ECO 1's top, and its estimate missed the clock by 3 ps on ``out_valid[0]``, whose register has 313 ps to its pin. After placement, with ideal clocks at SS, only three endpoints missed (run top1200-01, place stage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Endpoint
+     - Slack
+     - Cause and fix
+   * - ``scan_out[28]``, ``[25]``, ``[22]``
+     - -103.7, -88.7, -58.1 ps
+     - Ends of the top's own chains in ``u_merge``, some 300 um east of their pins at the west end, whose ``func`` budget is the partition boundary's 400 ps. Placement drives the wire with a string of small slew buffers. Repair after the tree sizes them: +16.0 and +22.6 ps at global route. Release 1.0's placement showed the same at -78.3 ps at 943 ps.
+   * - ``u_spill.count[7]``, from the receive counts of ``u_merge``
+     - +44.5 ps
+     - The worst path inside the top, met.
+   * - ``u_csr.in_stalls[19]``, from ``in_valid[0]``
+     - +44.6 ps
+     - The stall flag arrives 400 ps into the cycle and selects the next count of 32 flops through one buffer tree; met.
+   * - ``u_csr.out_stalls[11]``, from ``out_ready``
+     - +58.2 ps
+     - The same for ``OUT_STALLS``, from 490 ps; met.
+
+After the tree the worst path was ``out_ready`` to the output stage's port clock gate (+17.7 ps), and after global route the spill buffer's head mask, from ``u_spill.read_pointer_plus_one[0]`` through an OR of fanout 23 and ten gates to ``u_spill.head_mask[1]`` (-1.3 ps). That path reads the next word's mask out of a 128-entry flop array (``mask_store[read_pointer_plus_one]``), and the OR is its decode. The repair on extracted wires took it to +35.2 ps, so it needed no patch.
+
+The ``OUT_STALLS`` increment was the worst path of ECO 1's top (+30.4 ps at 943 ps), a ripple of 20 gates placed at the output stage, where ECO 1 had to fit it between start cells. The grade synthesizes the counter again with the rest of the top at 833 ps and places it with the other counters beside the read mux. Synthesis still builds the carry as a chain of OR gates, 19 of them, but placed together they leave +98.5 ps at placement, with no repair cell on the path (top1200-01, place stage). Its cause was the ECO's placement, not the adder, so the grade changes neither the RTL nor synthesis for it. Repair after the tree later rebuilt part of its cone among 322 others, and the path had +191.4 ps at global route (runs, Speed grade 1.2 GHz).

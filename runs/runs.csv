@@ -43,3 +43,9 @@ eco1-07,hagg_eco1,final,13.6,0,3.2,0,0,82735,3f12297,working tree on 3f12297: sl
 eco1-08,hagg_eco1,route,,,,0,9730,82735,3f12297,working tree on 3f12297: held clock shapes grown by the rule's spacing; 9730 markers against start neighbours; stopped
 eco1-09,hagg_eco1,final,12.6,0,4.9,0,0,82735,2893a9d,clock-rule nets left to the router; SIGNOFF PASS; 513 cells added; 0 moved or resized; nets_rerouted 940 against 1200; sign-off setup 30.4 ps hold 4.4 ps; recorded
 release-1.2,all,signoff,30.4,0,4.4,0,0,82735,4db1578,clean checkout: make signoff PASS hagg_bucket hagg and hagg_eco1 with every own check and the hand-off (57 min 24 s on a shared machine); GDS equal to the recorded runs; --release PASS for all three; 7 top DRC draws of the eco1-09 GDS clean
+bucket1200-a,hagg_bucket_1200,signoff,97.7,0,4.7,0,0,8661,8f8b176,working tree on 8f8b176: release 1.0's partition (bucket-09) copied and judged at 833 ps; every check passed but record (no row yet)
+bucket1200-b,hagg_bucket_1200,signoff,97.7,0,4.7,0,0,8661,43deca4,the same layout with --record: SIGNOFF PASS; port skew 41.33 ps against 41.65; IR 0.62%; 72.4 mW
+top1200-01,hagg_1200,final,30.2,0,5.8,0,0,82735,43deca4,synthesis at 833 ps; release 1.0 floorplan and pins; place -103.7 ps on three chain ends; groute -1.3 ps with 6859 tracks over 115% and no overflow; route 0 markers; sign-off setup 39.6 ps hold 5.8 ps IR 1.93%; electrical port_buffers failed on in_valid[0]
+top1200-02,hagg_1200,final,30.2,0,5.8,0,0,82735,2f3d474,eco stage puts a buffer back on in_valid[0]; SIGNOFF PASS; flat timing failed hold by 3.4 ps on scan_in[24] and out_ready inputs (flat mean arrival 18 to 28 ps early)
+top1200-03,hagg_1200,final,11.5,0,5.8,0,0,82735,e21055c,eco hold repair with 20 ps more margin at core_clk inputs (8 hold buffers); SIGNOFF PASS recorded; setup 22.0 ps hold 5.8 ps; flat 18.6 ps and 4.8 ps; IR 1.93%; every own check passed
+bucket1200-c,hagg_bucket_1200,signoff,97.7,0,4.7,0,0,8661,e21055c,re-recorded with --record alongside top1200-03; the same figures as bucket1200-b

@@ -16,6 +16,23 @@ hagg,setup_slack_ns,0.084136
 hagg,synth_cells,22878
 hagg,timed_endpoints,39219
 hagg,wire_length_um,739999
+hagg_1200,bench_sweep_tuples_per_kcycle,1699
+hagg_1200,bench_uniform_tuples_per_kcycle,1747
+hagg_1200,bench_workload_end_ns,11896
+hagg_1200,bench_workload_start_ns,1900
+hagg_1200,cell_area_um2,6198.64
+hagg_1200,core_area_um2,26926.3
+hagg_1200,die_area_um2,82735.1
+hagg_1200,excepted_endpoints,472
+hagg_1200,exceptions,13
+hagg_1200,hold_slack_ns,0.005775
+hagg_1200,max_delays_ns,8.833
+hagg_1200,period_ns,0.833
+hagg_1200,power_mw,383.61
+hagg_1200,setup_slack_ns,0.022035
+hagg_1200,synth_cells,23407
+hagg_1200,timed_endpoints,39475
+hagg_1200,wire_length_um,804111
 hagg_bucket,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket,bench_workload_end_ns,13467
@@ -32,6 +49,22 @@ hagg_bucket,setup_slack_ns,0.207709
 hagg_bucket,synth_cells,5994
 hagg_bucket,timed_endpoints,11594
 hagg_bucket,wire_length_um,112139
+hagg_bucket_1200,bench_sweep_tuples_per_kcycle,1699
+hagg_bucket_1200,bench_uniform_tuples_per_kcycle,1747
+hagg_bucket_1200,bench_workload_end_ns,11896
+hagg_bucket_1200,bench_workload_start_ns,1900
+hagg_bucket_1200,cell_area_um2,1476.31
+hagg_bucket_1200,core_area_um2,8460.48
+hagg_bucket_1200,die_area_um2,8660.52
+hagg_bucket_1200,excepted_endpoints,0
+hagg_bucket_1200,exceptions,2
+hagg_bucket_1200,hold_slack_ns,0.004735
+hagg_bucket_1200,period_ns,0.833
+hagg_bucket_1200,power_mw,72.414
+hagg_bucket_1200,setup_slack_ns,0.097709
+hagg_bucket_1200,synth_cells,5994
+hagg_bucket_1200,timed_endpoints,11594
+hagg_bucket_1200,wire_length_um,112139
 hagg_eco1,bench_sweep_tuples_per_kcycle,1699
 hagg_eco1,bench_uniform_tuples_per_kcycle,1747
 hagg_eco1,bench_workload_end_ns,13467
