@@ -3,6 +3,8 @@ Interface
 
 Loviisa-HAGG takes (key, value) tuples on a two-lane stream, adds every value into a table entry for its key, and returns the aggregates as partial entries on a second two-lane stream. An entry leaves as a partial when its table set is full, when its sum or count would overflow, when its partition is swept, and when the host flushes the engine. The host sees a sum and a count per key only after it has added up every partial of that key. This document states what is visible at the ports and registers of the top level ``hagg``, and at the boundary of the bucket partition ``hagg_bucket``.
 
+The 1.2 GHz speed grade behaves at its ports exactly as release 1.2 does, ECO 1's registers included. Only the ``core_clk`` period differs, 833 ps against 943 ps, so every latency below that counts ``core_clk`` cycles holds at both grades.
+
 Clocks and resets
 -----------------
 
@@ -14,7 +16,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Datapath clock, 943 ps (1.06 GHz). Every port but the register port is timed on it.
+     - Datapath clock, 943 ps (1.06 GHz), or 833 ps (1.2 GHz) at the speed grade. Every port but the register port is timed on it.
    * - ``cfg_clk``
      - in
      - Register port clock, 5.0 ns (200 MHz), asynchronous to ``core_clk``.
