@@ -1,5 +1,5 @@
-DRC coverage of the partition and ECO 1's top
-=============================================
+DRC coverage of the partition and the tops
+==========================================
 
 Sign-off runs the flow's KLayout deck on a sample of windows of each die, 36 of the partition's 90
 and 168 of the top's 840, and each ``--seed`` draws another sample. Further draws were run on the
@@ -149,3 +149,48 @@ release 1.1), and found no judged marker there either.
 At some 32 minutes of four cores a draw, and with a few windows over the partitions in each, a
 coverage of 95% of the top is out of reach of further draws. The top stays at 38.6%, and the
 partitions' inside is covered by their own draws (97.8%) except for the top's wires over them.
+
+DRC draws of the 1.2 GHz grade's top
+------------------------------------
+
+The grade's top (run top1200-03) has the same outline as release 1.x's, so the same 56 x 15
+windows. Its partition's GDS is release 1.0's, so the partition's 46 draws hold for it. The draws
+were made on::
+
+   build/hagg_1200/final/hagg.gds
+   sha256 59aa320b1f50272c187772ae59b5e1543aef5c1317fa30a3dd9dc685b18caa96
+
+.. table:: DRC draws of hagg_1200 (seconds into each run when its drc check passed, side by side with the release run)
+
+   ==========================================  =======  ==============  =============  =======
+   Draw                                        Windows  Judged markers  Stock markers  Seconds
+   ==========================================  =======  ==============  =============  =======
+   default (sign-off ``--release`` run)            168               0         362021   1993
+   seed 2                                          168               0         356024   2502
+   seed 3                                          168               0         355379   2466
+   seed 4                                          168               0         354087   2470
+   ==========================================  =======  ==============  =============  =======
+
+Seeds 5 to 7 were started but stopped at about half of their windows, to leave the machine to the
+release run, so they are not counted. The four draws cover 276 of the 840 windows (32.9%), 275 of
+the 700 that touch the die, against 95%. As at release 1.2, rows 0 to 4 of the strip are drawn
+again and again, and the windows over the partitions seldom. The count of draws that covered each
+window, row 0 at the bottom (``.`` for none)::
+
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 1..................1.....1.......1........              
+      13 .1...11...1.............1.........1.......              
+      12 ......1...1...............................              
+      11 ....................1.............1.......              
+      10 .......1......................1....1.1..1.              
+       9 ..1..1........................1...........              
+       8 .............................1............              
+       7 .........1.1..............................              
+       6 ..................1...........1.1.........              
+       5 .1.........................1.............2              
+       4 32222322323332332432444421323243324244433431234.1131.1..
+       3 4123224242233324332143324.24432334333433343233213.211.1.
+       2 311.1242321233242224344133313343434243413442332.4.21111.
+       1 2.311332223113.12142424334232.4222422.11232334434322....
+       0 ....323212343..232313222223211..1.1.1...4332334323341...
