@@ -1,3 +1,72 @@
+Release 2.0
+===========
+
+Release 2.0 is commit b468d88. It hands off two grades of the same function (release 1.2's) and
+the same outline and pins. At 1.06 GHz it is release 1.2: release 1.0's partition (run bucket-09)
+and ECO 1's top (run eco1-09). At 1.2 GHz, the speed grade, the partition is the same layout
+judged at 833 ps (bucket1200-c) and the top is a new layout at 833 ps on release 1.0's floorplan,
+outline and pins (top1200-03). All five configurations give SIGNOFF PASS. The grade's top's DRC
+draws cover 32.9% of its windows, and release 1.2's top's 38.6%, against 95%, both listed in
+``signoff/pending``.
+
+How it was run
+--------------
+
+Commit b468d88 was cloned into a new folder with an empty build folder, and ``make signoff
+RUN=release-2.0`` ran there with four threads for the layout steps. It rebuilt release 1.0's two
+levels from the RTL, ECO 1's top from release 1.0's routed database and both levels of the grade,
+signed off all five configurations, ran every own check on each top and wrote the hand-off of
+both grades. The GDS files came out equal, byte for byte, to those of the runs whose figures were
+recorded (sha256 ``bdf7c358`` for the partition of both grades, ``cb196c5c`` for release 1.0's
+top, ``dfbb3462`` for ECO 1's top and ``59aa320b`` for the grade's top), so the DRC draws, which
+were run on the working build, hold for the release. The ``--release`` runs were made in a second
+clone of b468d88 whose build folder was the working build, holding the same GDS files, one
+configuration after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff RUN=release-2.0`` at b468d88, release 1.x part
+     - SIGNOFF PASS for ``hagg_bucket`` (28 checks), ``hagg`` (29) and ``hagg_eco1`` (31), each with
+       ``record`` passed against ``runs/signoff.csv``; every own check passed on both release tops
+       (floorplan and scan targets, SLVT share, scan shift, four-state check, insert latency,
+       count overflow run, flat timing, the drop at every partition pin)
+     - started 02:13, about 2 h 10 min to here on the shared machine
+   * - The same run, grade part
+     - both grade layouts rebuilt with GDS equal to the recorded ones, the partition's GDS compared
+       with release 1.0's byte for byte, insert latency of the grade's RTL passed, SIGNOFF PASS for
+       ``hagg_bucket_1200`` (28 checks); ``hagg_1200``, the grade's own checks and the hand-off of
+       both grades were still running when this record was written
+     - in progress
+   * - ``signoff run --release``, ``hagg_bucket_1200``
+     - SIGNOFF PASS (28 checks)
+     - 13 min 46 s
+   * - ``signoff run --release``, ``hagg_bucket``
+     - SIGNOFF PASS (28 checks)
+     - 11 min 52 s
+   * - ``signoff run --release``, ``hagg_1200``
+     - SIGNOFF PASS (31 checks), its frozen pins, pin order and outline included
+     - 36 min 6 s
+   * - ``signoff run --release``, ``hagg``
+     - SIGNOFF PASS (29 checks)
+     - 33 min 23 s
+   * - ``signoff run --release``, ``hagg_eco1``
+     - SIGNOFF PASS (31 checks), its frozen set and goals included
+     - 38 min 12 s
+
+The release run shared the machine with the ``--release`` runs and, for its first hour, with
+three DRC draws, at up to 42 busy threads on 15 cores, so its times are longer than the run alone
+takes.
+
+Figures
+-------
+
+The figures of both grades are in the README's targets table, which names their runs, and in
+``runs/signoff.csv``. The grade's own records are in runs, Speed grade 1.2 GHz.
+
 Release 1.2
 ===========
 
