@@ -29,18 +29,17 @@ configuration after another.
    * - Step
      - Result
      - Time
-   * - ``make signoff RUN=release-2.0`` at b468d88, release 1.x part
-     - SIGNOFF PASS for ``hagg_bucket`` (28 checks), ``hagg`` (29) and ``hagg_eco1`` (31), each with
-       ``record`` passed against ``runs/signoff.csv``; every own check passed on both release tops
-       (floorplan and scan targets, SLVT share, scan shift, four-state check, insert latency,
-       count overflow run, flat timing, the drop at every partition pin)
-     - started 02:13, about 2 h 10 min to here on the shared machine
-   * - The same run, grade part
-     - both grade layouts rebuilt with GDS equal to the recorded ones, the partition's GDS compared
-       with release 1.0's byte for byte, insert latency of the grade's RTL passed, SIGNOFF PASS for
-       ``hagg_bucket_1200`` (28 checks); ``hagg_1200``, the grade's own checks and the hand-off of
-       both grades were still running when this record was written
-     - in progress
+   * - ``make signoff RUN=release-2.0`` at b468d88
+     - SIGNOFF PASS for ``hagg_bucket`` (28 checks), ``hagg`` (29), ``hagg_eco1`` (31),
+       ``hagg_bucket_1200`` (28) and ``hagg_1200`` (31), each with ``record`` passed against
+       ``runs/signoff.csv``; the grade's partition GDS compared with release 1.0's byte for byte;
+       every own check passed on the three tops (floorplan and scan targets, SLVT share, scan shift,
+       four-state check, insert latency, count overflow run, flat timing, the drop at every partition
+       pin); the hand-off of both grades: 23 files each under ``build/handoff`` and
+       ``build/handoff_1200``, whose manifests name the grade and period (1.06 GHz, 943 ps and 1.2 GHz,
+       833 ps), the commit (tree clean), run release-2.0 and the layout runs (bucket-09 with eco1-09,
+       and bucket-09 with top1200-03); every checksum verified by ``sha256sum -c``
+     - 2 h 55 min 5 s
    * - ``signoff run --release``, ``hagg_bucket_1200``
      - SIGNOFF PASS (28 checks)
      - 13 min 46 s
