@@ -160,7 +160,7 @@ were made on::
    build/hagg_1200/final/hagg.gds
    sha256 59aa320b1f50272c187772ae59b5e1543aef5c1317fa30a3dd9dc685b18caa96
 
-.. table:: DRC draws of hagg_1200 (seconds into each run when its drc check passed, side by side with the release run)
+.. table:: DRC draws of hagg_1200 (seconds into each run when its drc check passed)
 
    ==========================================  =======  ==============  =============  =======
    Draw                                        Windows  Judged markers  Stock markers  Seconds
@@ -169,28 +169,33 @@ were made on::
    seed 2                                          168               0         356024   2502
    seed 3                                          168               0         355379   2466
    seed 4                                          168               0         354087   2470
+   seed 5                                          168               0         357193   2426
+   seed 6                                          168               0         362151   2461
+   seed 7                                          168               0         358193   2425
    ==========================================  =======  ==============  =============  =======
 
-Seeds 5 to 7 were started but stopped at about half of their windows, to leave the machine to the
-release run, so they are not counted. The four draws cover 276 of the 840 windows (32.9%), 275 of
-the 700 that touch the die, against 95%. As at release 1.2, rows 0 to 4 of the strip are drawn
-again and again, and the windows over the partitions seldom. The count of draws that covered each
-window, row 0 at the bottom (``.`` for none)::
+A first start of seeds 5 to 7 was paused halfway to leave the machine to the release run, and
+on resuming each ended in ERROR, because a window's KLayout run had passed its 90-minute limit
+while paused. Those three runs were discarded, and the seeds were drawn again from the start. The
+seven draws cover 323 of the 840 windows (38.5%), 321 of the 700 that touch the die, against
+95%, and found no judged marker. As at release 1.2, rows 0 to 4 of the strip are drawn again and
+again, and the windows over the partitions seldom. The count of draws that covered each window,
+row 0 at the bottom (``.`` for none)::
 
          0         1         2         3         4         5     
          01234567890123456789012345678901234567890123456789012345
-      14 1..................1.....1.......1........              
+      14 2.....1............1.....11......1.......1              
       13 .1...11...1.............1.........1.......              
-      12 ......1...1...............................              
-      11 ....................1.............1.......              
-      10 .......1......................1....1.1..1.              
-       9 ..1..1........................1...........              
-       8 .............................1............              
-       7 .........1.1..............................              
-       6 ..................1...........1.1.........              
-       5 .1.........................1.............2              
-       4 32222322323332332432444421323243324244433431234.1131.1..
-       3 4123224242233324332143324.24432334333433343233213.211.1.
-       2 311.1242321233242224344133313343434243413442332.4.21111.
-       1 2.311332223113.12142424334232.4222422.11232334434322....
-       0 ....323212343..232313222223211..1.1.1...4332334323341...
+      12 ..1...1..11...........................1...              
+      11 ...............1.1..2.............11......              
+      10 ......11.....1................1..1.1.1.11.              
+       9 ..1..1.....1..1...........1...11.1..1.....              
+       8 ..........................1..1............              
+       7 .........2.1......1................1.....1              
+       6 ..1............1..11.........11.1.1.......              
+       5 .1.......1................11.....1..1....2              
+       4 4255454564655354465377765464547655757666566435513243.31.
+       3 5134447353345536653376436357653666666765565554326.311.2.
+       2 5133255543355546543767713653567576756674477554326.21121.
+       1 2.52246442633511524462644655314442653211253555756343....
+       0 .11.3454143551.3525353454463221.211.1...56546666336611..

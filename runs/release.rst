@@ -6,7 +6,7 @@ the same outline and pins. At 1.06 GHz it is release 1.2: release 1.0's partitio
 and ECO 1's top (run eco1-09). At 1.2 GHz, the speed grade, the partition is the same layout
 judged at 833 ps (bucket1200-c) and the top is a new layout at 833 ps on release 1.0's floorplan,
 outline and pins (top1200-03). All five configurations give SIGNOFF PASS. The grade's top's DRC
-draws cover 32.9% of its windows, and release 1.2's top's 38.6%, against 95%, both listed in
+draws cover 38.5% of its windows, and release 1.2's top's 38.6%, against 95%, both listed in
 ``signoff/pending``.
 
 How it was run
@@ -57,7 +57,7 @@ configuration after another.
      - 38 min 12 s
 
 The release run shared the machine with the ``--release`` runs and, for its first hour, with
-three DRC draws, at up to 42 busy threads on 15 cores, so its times are longer than the run alone
+three DRC draws (later paused and drawn again, runs, DRC coverage of the partition and the tops), at up to 42 busy threads on 15 cores, so its times are longer than the run alone
 takes.
 
 Figures
