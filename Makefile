@@ -438,6 +438,23 @@ signoff-grade: grade $(G_LATENCY) $(TOP)/final.odb
 	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_1200 OVERFLOW_RTL="$(G_TOP_RTL)" \
 	  OVERFLOW_BENCH="$(patsubst tb/%,$(G_TOP)/src/tb/%,$(BENCH_FILES))"
 
+# ECO 2: CTRL.sweep_hold, a metal-only change on the spared top of the 1.2 GHz grade
+# (Plan, ECO 2). Its RTL and bench changes are patches, applied after ECO 1's.
+ECO2 := $(BUILD)/hagg_eco2
+ECO2_PATCHES := eco2/rtl.patch eco2/bench.patch
+ECO2_RTL := $(patsubst rtl/%,$(ECO2)/src/rtl/%,$(TOP_RTL))
+
+.PHONY: eco2-src
+eco2-src: $(ECO2)/src/ready
+$(ECO2)/src.stamp: $(TOP_RTL) $(wildcard tb/*.sv) $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+$(ECO2)/src/ready: $(ECO2)/src.stamp
+	@echo "eco2: patched sources in $(ECO2)/src"
+	@rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
+	@cp -r rtl tb $(ECO2)/src/
+	@$(foreach patch,$(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES),patch -s -p1 -d $(ECO2)/src < $(patch);)
+	@touch $@
+
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json
 $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \

@@ -3,7 +3,7 @@ Interface
 
 Loviisa-HAGG takes (key, value) tuples on a two-lane stream, adds every value into a table entry for its key, and returns the aggregates as partial entries on a second two-lane stream. An entry leaves as a partial when its table set is full, when its sum or count would overflow, when its partition is swept, and when the host flushes the engine. The host sees a sum and a count per key only after it has added up every partial of that key. This document states what is visible at the ports and registers of the top level ``hagg``, and at the boundary of the bucket partition ``hagg_bucket``.
 
-The 1.2 GHz speed grade behaves at its ports exactly as release 1.2 does, ECO 1's registers included. Only the ``core_clk`` period differs, 833 ps against 943 ps, so every latency below that counts ``core_clk`` cycles holds at both grades.
+The 1.2 GHz speed grade behaves at its ports exactly as release 1.2 does, ECO 1's registers included. Only the ``core_clk`` period differs, 833 ps against 943 ps, so every latency below that counts ``core_clk`` cycles holds at both grades. From release 2.1 on, the 1.2 GHz grade adds one register bit, ``CTRL.sweep_hold`` (see Sweep hold below).
 
 Clocks and resets
 -----------------
@@ -222,7 +222,7 @@ All register port signals are timed on ``cfg_clk``. A transfer is a four-phase h
      - ``CTRL``
      - RW
      - ``0x1``
-     - ``[0]`` enable: the engine accepts tuples. ``[1]`` flush: writing 1 starts a flush, reads 0.
+     - ``[0]`` enable: the engine accepts tuples. ``[1]`` flush: writing 1 starts a flush, reads 0. ``[2]`` sweep_hold: no watermark or interval sweep starts while it is 1 (1.2 GHz grade, from release 2.1 on).
    * - ``0x01``
      - ``WATERMARK``
      - RW
@@ -325,6 +325,39 @@ Sweeps, flushes and register writes
      - The running sweep finishes; the new value applies to the next decision
    * - ``CTRL.enable`` cleared
      - ``in_ready`` falls two ``core_clk`` cycles after the write takes effect. Accepted tuples are processed.
+
+Sweep hold
+~~~~~~~~~~
+
+``CTRL[2]``, ``sweep_hold``, holds back the sweeps that the engine starts by itself. The bit resets to 0 and reads back at ``CTRL[2]``. While it is 1, the watermark and interval triggers start no sweep, and the flush trigger works as before. A trigger that comes due stays pending and is decided at the first trigger decision after the bit is cleared, by the rules of Sweep and flush above and with the register values in force at that decision.
+
+A write to ``CTRL`` loads ``enable`` and ``sweep_hold`` together, so the host writes ``0x5`` to hold with the input enabled and ``0x1`` to release. A flush written as ``0x3`` also clears the hold, and ``0x7`` starts a flush and keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The fill of a partition reaches ``WATERMARK`` while the bit is 1
+     - No sweep starts. The trigger stays pending while some fill is at or above ``WATERMARK``.
+   * - The interval count reaches ``SWEEP_INTERVAL`` while the bit is 1
+     - No sweep starts. The count runs on and is not restarted, so the trigger stays pending.
+   * - The bit is cleared with a trigger pending
+     - The sweep starts at the first decision after the write takes effect, on the victim that the rules give at that time.
+   * - The bit is set while a sweep runs
+     - The sweep finishes. No watermark or interval sweep follows it until the bit is cleared.
+   * - A flush is written while the bit is 1
+     - Every partition with a nonzero fill is drained, as with the bit at 0.
+   * - ``WATERMARK`` is written while the bit is 1
+     - The value in force when the bit is cleared decides. A value above every fill drops a pending watermark trigger, and a value at or below some fill makes one pending.
+   * - ``SWEEP_INTERVAL`` is written while the bit is 1
+     - The value in force when the bit is cleared decides. Writing 0 drops a pending interval trigger, and a nonzero value at or below the count makes one pending.
+   * - ``core_rst_n``
+     - The bit returns to 0.
+   * - ``cfg_rst_n``
+     - The bit keeps its value, as the rest of the configuration does.
+
+The bit exists in the 1.2 GHz grade from release 2.1 on. In the 1.06 GHz grade, and in every release up to 2.0, ``CTRL[2]`` reads 0 and ignores writes, and sweeps start as described in Sweep and flush.
 
 Test
 ----
