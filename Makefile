@@ -64,9 +64,9 @@ hagg_LIBS_TT := $(abspath $(BUCKET_LIB_TT))
 top_of = $(or $(top_of_$(1)),$(1))
 
 # speed grade 1.2 GHz: core_clk at 833 ps (Plan, Speed grade 1.2 GHz)
-# The grade's partition is release 1.0's layout, copied into a folder of its own where its views
-# and plain SDC are written under the grade's constraints. The grade's top is laid out anew from
-# release 1.2's RTL with the grade's own patches, on release 1.0's floorplan.
+# The grade's partition is release 1.0's netlist, laid out again at 833 ps with spare cells on
+# the outline of the RTL freeze. The grade's top is laid out anew from release 1.2's RTL with the
+# grade's own patches, on release 1.0's floorplan, with spare cells too (Plan, Spare cells).
 G_BUCKET := $(BUILD)/hagg_bucket_1200
 G_TOP := $(BUILD)/hagg_1200
 top_of_hagg_bucket_1200 := hagg_bucket
@@ -81,7 +81,8 @@ hagg_1200_LIBS_FF := $(abspath $(G_BUCKET_LIB_FF))
 hagg_1200_LIBS_TT := $(abspath $(G_BUCKET_LIB_TT))
 hagg_1200_VIEWS := $(G_BUCKET_LEF) $(G_BUCKET_LIB_SS) $(G_BUCKET_LIB_FF) $(G_BUCKET_LIB_TT)
 # the release's scripts that the grade's own source
-hagg_bucket_1200_BASE := flow/hagg_bucket/setup.tcl constraints/hagg_bucket_shift.sdc
+hagg_bucket_1200_BASE := flow/hagg_bucket/setup.tcl flow/hagg_bucket/floorplan.tcl flow/hagg_bucket/grid.tcl \
+  flow/hagg_bucket/clock.tcl flow/hagg_bucket/eco.tcl constraints/hagg_bucket_shift.sdc
 hagg_1200_BASE := flow/hagg/setup.tcl flow/hagg/floorplan.tcl flow/hagg/grid.tcl flow/hagg/clock.tcl flow/hagg/eco.tcl
 # release 1.0's routed top, whose DEF gives the grade's pins
 hagg_1200_FLOORPLAN := $(BUILD)/hagg/final.odb
@@ -139,7 +140,7 @@ final_FROM := eco
 
 floorplan_INPUTS = $(BUILD)/$(1)/synth/$(call top_of,$(1)).v flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)_func.sdc $($(1)_FLOORPLAN)
-place_INPUTS = flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/timing_report.tcl
+place_INPUTS = flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/lib/timing_report.tcl
 clock_INPUTS = flow/lib/clock.tcl flow/lib/timing_report.tcl flow/$(1)/clock.tcl
 groute_INPUTS = flow/lib/groute.tcl flow/lib/timing_report.tcl
 route_INPUTS = flow/lib/route.tcl
@@ -160,7 +161,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
-$(foreach block,hagg_bucket hagg hagg_1200,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
+$(foreach block,hagg_bucket hagg hagg_bucket_1200 hagg_1200,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
 
 # each mode's constraints read alone on the floorplan: no unmatched name, no open endpoint
 $(BUILD)/%/reports/modes.ok: $(BUILD)/%/floorplan.odb $(LAYOUT_LIB) flow/lib/modes.tcl constraints/%_func.sdc \
@@ -376,14 +377,13 @@ $(G_TOP)/src/ready: $(G_TOP)/src.stamp
 	@$(foreach patch,$(ECO1_PATCHES) $(GRADE_PATCHES),patch -s -p1 -d $(G_TOP)/src < $(patch);)
 	@touch $@
 
-# the partition: release 1.0's layout and the files that the own checks read, copied
-G_BUCKET_COPIES := final.odb final/hagg_bucket.def final/hagg_bucket.v final/hagg_bucket.spef \
-  final/hagg_bucket.gds synth/hagg_bucket.v place.def reports/scan_chains.rpt
-$(G_BUCKET)/copy.stamp: $(addprefix $(BUCKET)/,$(G_BUCKET_COPIES)) FORCE
+# the partition: release 1.0's netlist, whose cell area sizes the outline of the RTL freeze
+$(G_BUCKET)/synth.stamp: $(BUCKET)/synth/hagg_bucket.v FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
-$(addprefix $(G_BUCKET)/,$(G_BUCKET_COPIES)) &: $(G_BUCKET)/copy.stamp
-	@echo "grade: release 1.0's partition layout copied into $(G_BUCKET)"
-	@$(foreach file,$(G_BUCKET_COPIES),mkdir -p $(dir $(G_BUCKET)/$(file)) && cp $(BUCKET)/$(file) $(G_BUCKET)/$(file);)
+$(G_BUCKET)/synth/hagg_bucket.v: $(G_BUCKET)/synth.stamp
+	@echo "grade: release 1.0's partition netlist copied into $(G_BUCKET)/synth"
+	@mkdir -p $(dir $@) && cp $(BUCKET)/synth/hagg_bucket.v $@
+$(eval $(call gds_rule,hagg_bucket_1200,,0.1))
 
 # the top: synthesized whole at 833 ps, then the top's layout steps
 $(G_TOP)/synth.stamp: $(TOP_RTL) $(ECO1_PATCHES) $(GRADE_PATCHES) constraints/hagg_1200_func.sdc \
@@ -409,8 +409,6 @@ grade: $(G_BUCKET)/final/hagg_bucket.gds $(call views_of,hagg_bucket_1200) $(MOD
 .PHONY: signoff-grade
 signoff-grade: grade $(G_LATENCY) $(TOP)/final.odb
 	@mkdir -p $(BUILD)/signoff
-	@cmp $(BUCKET)/final/hagg_bucket.gds $(G_BUCKET)/final/hagg_bucket.gds \
-	  && echo "grade: the partition's GDS is release 1.0's, byte for byte"
 	python3 scripts/power_sources.py $(G_TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_1200_power.toml
 	@cmp -s $(BUILD)/signoff/hagg_1200_power.toml signoff/hagg_power.toml || \
 	  { echo "signoff/hagg_power.toml does not match the grid of the grade's top"; exit 1; }
@@ -454,6 +452,82 @@ $(ECO2)/src/ready: $(ECO2)/src.stamp
 	@cp -r rtl tb $(ECO2)/src/
 	@$(foreach patch,$(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES),patch -s -p1 -d $(ECO2)/src < $(patch);)
 	@touch $@
+
+hagg_eco2_LEFS := $(hagg_1200_LEFS)
+hagg_eco2_LIBS_SS := $(hagg_1200_LIBS_SS)
+hagg_eco2_LIBS_FF := $(hagg_1200_LIBS_FF)
+hagg_eco2_LIBS_TT := $(hagg_1200_LIBS_TT)
+ECO2_VIEWS := $(addprefix $(ECO2)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib)
+ECO2_LIB := $(LAYOUT_LIB) flow/hagg_eco2/setup.tcl flow/hagg_1200/setup.tcl flow/hagg/setup.tcl $(hagg_1200_VIEWS)
+
+.PHONY: eco2
+eco2: $(ECO2)/final/hagg.gds $(ECO2_VIEWS) $(MODES:%=$(ECO2)/final/hagg_%.sdc) $(ECO2)/final/hagg.png \
+  $(ECO2)/final/region.png
+
+# the patched top synthesized whole at 833 ps: the reference of the equivalence checks
+$(ECO2)/synth.stamp: $(TOP_RTL) $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) constraints/hagg_1200_func.sdc \
+    constraints/margins.sdc tools/synth.tcl $(KIT_STAMP) $(G_BUCKET_LIB_SS) $(ECO2)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO2)/src/ready,$^),$(LAYOUT_SETTINGS))
+$(ECO2)/synth/hagg.v: $(ECO2)/synth.stamp
+	@$(call synthesize_in,hagg,$(ECO2_RTL),constraints/hagg_1200_func.sdc,SYNTH_BLOCK_LIBS=$(G_BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(ECO2)/synth)
+
+# the change mapped onto the spares of the grade's routed top
+$(ECO2)/patch.tcl: $(G_TOP)/final.odb scripts/eco2_map.py
+	@mkdir -p $(ECO2)/reports
+	python3 scripts/eco2_map.py --netlist $(G_TOP)/final/hagg.v --def $(G_TOP)/final/hagg.def --lib $(SS_LIBS) \
+	  --max-distance 60 --tcl $@ --report $(ECO2)/reports/patch.rpt
+
+# the edit and its route, in metal alone; then the final files by the top's own stage script
+$(ECO2)/eco.stamp: $(G_TOP)/final.odb $(ECO2)/patch.tcl flow/hagg_eco2/edit.tcl flow/hagg_eco1/held_route.tcl \
+    flow/lib/timing_report.tcl $(ECO2_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO2)/eco.odb: $(ECO2)/eco.stamp
+	@$(call layout_script,hagg_eco2,flow/hagg_eco2/edit.tcl,eco)
+	@grep -hE "^eco: " $(ECO2)/logs/eco.log | tail -4
+	@grep -hE "^(worst slack|tns)" $(ECO2)/reports/eco_timing.rpt 2>/dev/null || true
+$(ECO2)/final.stamp: $(ECO2)/eco.odb flow/lib/final.tcl flow/lib/timing_report.tcl constraints/hagg_1200_func.sdc \
+    constraints/hagg_1200_shift.sdc constraints/margins.sdc $(ECO2_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO2)/final.odb: $(ECO2)/final.stamp
+	@$(call layout,hagg_eco2,final)
+	@grep -hE "^(worst slack|tns)" $(ECO2)/reports/final_timing.rpt 2>/dev/null || true
+
+$(ECO2)/abstract/views.stamp: $(ECO2)/final.odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl \
+    constraints/hagg_1200_func.sdc constraints/margins.sdc $(ECO2_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO2)/abstract/hagg.lef $(ECO2)/abstract/hagg_ss.lib &: $(ECO2)/abstract/views.stamp
+	@$(call layout,hagg_eco2,abstract,CORNER=SS,_ss)
+$(ECO2)/abstract/hagg_ff.lib: $(ECO2)/abstract/views.stamp
+	@$(call layout,hagg_eco2,abstract,CORNER=FF,_ff)
+$(ECO2)/abstract/hagg_tt.lib: $(ECO2)/abstract/views.stamp
+	@$(call layout,hagg_eco2,abstract,CORNER=TT,_tt)
+
+$(ECO2)/final/sdc_%.stamp: $(ECO2)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl constraints/hagg_1200_%.sdc \
+    constraints/margins.sdc $(ECO2_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO2)/final/hagg_%.sdc: $(ECO2)/final/sdc_%.stamp
+	@$(call layout,hagg_eco2,mode_sdc,MODE=$*,_$*)
+	@$(call layout,hagg_eco2,sdc_check,MODE=$* SDC_ROLE=project SDC=constraints/hagg_1200_$*.sdc,_$*_project)
+	@$(call layout,hagg_eco2,sdc_check,MODE=$* SDC_ROLE=handoff SDC=$@,_$*_handoff)
+	@cmp -s $(ECO2)/reports/sdc_$*_project.rpt $(ECO2)/reports/sdc_$*_handoff.rpt \
+	  || { diff $(ECO2)/reports/sdc_$*_{project,handoff}.rpt | head -20; \
+	       echo "$@: slack differs from that under constraints/hagg_1200_$*.sdc"; exit 1; }
+
+top_of_hagg_eco2 := hagg
+
+# pictures of the spares: every cluster of the grade's top, and the ECO's region with the spares
+# that it took in a second colour
+# spare_picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) further environment
+spare_picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(G_BUCKET_LEF))" PICTURE_DEF=$(1) PICTURE=$(2) \
+  PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="M7 M8 M9 V7 V8" $(4) QT_QPA_PLATFORM=offscreen \
+  timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/lib/spare_picture.tcl > $(2:.png=.log) 2>&1 \
+  || { tail -20 $(2:.png=.log); exit 1; }
+$(G_TOP)/final/spares.png: $(G_TOP)/final.odb flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
+	@$(call spare_picture,$(G_TOP)/final/hagg.def,$@,0.2)
+ECO2_PICTURE_AREA := 150 0 330 50
+$(ECO2)/final/region.png: $(ECO2)/final.odb $(ECO2)/patch.tcl flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
+	@$(call spare_picture,$(ECO2)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO2)/patch.tcl PICTURE_AREA="$(ECO2_PICTURE_AREA)")
+$(eval $(call gds_rule,hagg_eco2,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json

@@ -105,6 +105,8 @@ def main():
                              "where the configuration's name is not the level's")
     parser.add_argument("--eco", help="the change that made the top, such as 'ECO 1'")
     parser.add_argument("--start", type=Path, help="the database that the change started from")
+    parser.add_argument("--masks", type=Path,
+                        help="list of the layers that the change rewrote, from scripts/changed_layers.py --out")
     parser.add_argument("--latency", type=Path, required=True, help="result of scripts/insert_latency.py --result")
     parser.add_argument("--run", required=True, help="name of the run that made the views")
     parser.add_argument("--grade", required=True, help="speed grade and period, such as '1.2 GHz, core_clk 833 ps'")
@@ -119,6 +121,15 @@ def main():
             fail(f"--{name} is empty")
     if not (folder / "kit_setup.py").is_file():
         fail(f"{folder}/kit_setup.py is missing")
+    masks = None
+    if arguments.masks:
+        if not arguments.eco:
+            fail("--masks names the layers of a change, so it needs --eco")
+        if not arguments.masks.is_file():
+            fail(f"{arguments.masks} is missing (written by scripts/changed_layers.py --out)")
+        masks = " ".join(arguments.masks.read_text().split())
+        if not masks:
+            fail(f"{arguments.masks} is empty")
 
     levels = []
     verdicts = {}
@@ -163,8 +174,10 @@ def main():
     if arguments.eco:
         if not arguments.start or not arguments.start.is_file():
             fail(f"{arguments.eco} names no start database that exists ({arguments.start})")
-        lines += [f"change: {arguments.eco}, made on the routed database {arguments.start}",
-                  f"start database sha256: {sha256(arguments.start)}", ""]
+        lines.append(f"change: {arguments.eco}, made on the routed database {arguments.start}")
+        if masks:
+            lines.append(f"masks changed by {arguments.eco}: {masks}")
+        lines += [f"start database sha256: {sha256(arguments.start)}", ""]
     lines += [
              "Each level has its database (.odb), GDS, DEF, LEF, netlist (.v), Liberty at SS, TT and FF, and",
              "SDC of the modes func and shift. Each level's one SPEF serves SS, TT and FF, since the kit has",

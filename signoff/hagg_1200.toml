@@ -47,7 +47,7 @@ name = "hagg_bucket"
 lef = "build/hagg_bucket_1200/abstract/hagg_bucket.lef"
 gds = "build/hagg_bucket_1200/final/hagg_bucket.gds"
 lib = { slow = "build/hagg_bucket_1200/abstract/hagg_bucket_ss.lib", typical = "build/hagg_bucket_1200/abstract/hagg_bucket_tt.lib", fast = "build/hagg_bucket_1200/abstract/hagg_bucket_ff.lib" }
-# the partition's own run at this grade, since both grades' partition runs judge the same GDS
+# the grade's own partition run
 report = "build/signoff/hagg_bucket_1200/report.json"
 
 [[macro]]

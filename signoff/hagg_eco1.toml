@@ -62,7 +62,7 @@ name = "hagg_bucket"
 lef = "build/hagg_bucket/abstract/hagg_bucket.lef"
 gds = "build/hagg_bucket/final/hagg_bucket.gds"
 lib = { slow = "build/hagg_bucket/abstract/hagg_bucket_ss.lib", typical = "build/hagg_bucket/abstract/hagg_bucket_tt.lib", fast = "build/hagg_bucket/abstract/hagg_bucket_ff.lib" }
-# the partition's own run at this grade, since both grades' partition runs judge the same GDS
+# the partition's own run at 943 ps
 report = "build/signoff/hagg_bucket/report.json"
 
 [[macro]]

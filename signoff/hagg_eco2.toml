@@ -1,6 +1,27 @@
 include = ["signoff/hagg_1200.limits.toml", "signoff/hagg_power.toml"]
 design = "designs/hagg_eco2.json"
 
+[files]
+synth = "build/hagg_eco2/synth/hagg.v"
+def = "build/hagg_eco2/final/hagg.def"
+gds = "build/hagg_eco2/final/hagg.gds"
+
+# ECO 2 on the grade's spared top, in metal alone: every cell and fill in its place, the pins
+# and outline, and the masks from V4 up as the base has them (Plan, ECO 2)
+[frozen]
+start = "build/hagg_1200/final/hagg.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on M1 to M4, routed with every other net held"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
 [[fault]]
 patch = "tests/faults/eco2_interval_unheld.patch"
 fails = "bench"
@@ -36,7 +57,7 @@ name = "hagg_bucket"
 lef = "build/hagg_bucket_1200/abstract/hagg_bucket.lef"
 gds = "build/hagg_bucket_1200/final/hagg_bucket.gds"
 lib = { slow = "build/hagg_bucket_1200/abstract/hagg_bucket_ss.lib", typical = "build/hagg_bucket_1200/abstract/hagg_bucket_tt.lib", fast = "build/hagg_bucket_1200/abstract/hagg_bucket_ff.lib" }
-# the partition's own run at this grade, since both grades' partition runs judge the same GDS
+# the grade's own partition run
 report = "build/signoff/hagg_bucket_1200/report.json"
 
 [[macro]]

@@ -6,3 +6,19 @@ set sdc_shift constraints/hagg_1200_shift.sdc
 
 # release 1.0's routed top, whose outline and pins the grade keeps
 set pin_start_def build/hagg/final/hagg.def
+
+# clock tree: at 833 ps a skew bound of 30 ps made the tree builder hold its own skew to some
+# 15 ps, with 120 more buffers and every register 35 to 55 ps later, and the tree changed from
+# run to run. At 40 ps it builds release 1.0's tree, whose port registers lie within 7 ps of the
+# mean arrival, inside sign-off's 41.65 ps (5% of the period).
+set clock_skew_limit 40
+
+# spare cells: 40 clusters of 18, every row within 25 um of one (Plan, Spare cells)
+set spare_clusters 40
+set spare_distance 25.0
+set spare_clock core_clk
+
+# No cluster within 8 um of a macro or partition: the spill banks' pin fields and the corridor
+# under them are the strip's most crowded routing, where a first layout with two clusters there
+# did not close its detailed route.
+set spare_macro_clearance 8.0

@@ -77,12 +77,13 @@ proc release_over {insts} {
 # A special net carries no routing rule, so the router would keep only the layer's own spacing
 # from a held wire. Nets with a wider spacing rule, the clock tree's, stay as they are, and the
 # router keeps its spacing from them.
-# every routed signal net held: returns the nets with their detached wires
-proc hold_routed_nets {} {
+# every routed signal net held, the clock tree's too where asked: returns the nets with their
+# detached wires
+proc hold_routed_nets {{hold_rule_nets 0}} {
   set held {}
   set shape [odb::dbShape]
   foreach net [routed_signal_nets] {
-    if {[$net getNonDefaultRule] ne "NULL"} continue
+    if {!$hold_rule_nets && [$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
     set special [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]

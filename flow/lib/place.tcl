@@ -5,6 +5,11 @@ load_stage floorplan SS
 read_flow_constraints
 
 global_placement -timing_driven -density $place_density {*}$place_options
+
+# spare cells, in the flows that keep them
+if {[info exists spare_clusters]} {
+  source flow/lib/spares.tcl
+}
 set scan_chain_report $build/reports/scan_chains.rpt
 source flow/lib/scan_stitch.tcl
 
