@@ -7,6 +7,13 @@ and two rule faults in the floorplan and grid. The rows of ``runs.csv`` named ``
 ``top-12`` hold the figures. Their area is that of the notched outline; sign-off then gave the
 bounding box of that outline, 102,569 um2.
 
+.. image:: hagg.png
+   :width: 600
+
+The top's floorplan (run top-17, whose placement ECO 1 keeps): the four partitions along the north
+edge, the strip of the top's cells below them, the spill buffer's banks and the output stage under
+the notch, and the pins on the west and south edges.
+
 Crosstalk buffers
 -----------------
 

@@ -6,6 +6,12 @@ passed every layout and timing check on its third and every check on its fourth,
 testbench built. The rows of ``runs.csv`` named ``bucket-01`` to ``bucket-04`` hold the
 figures, and ``runs/signoff.csv`` those that sign-off recorded.
 
+.. image:: hagg_bucket.png
+   :width: 600
+
+The partition (run bucket-09) holds its nine SRAMs in two rows, with the logic in the pin
+channels, east of way 3 and along the south edge.
+
 Abutting macros
 ---------------
 

@@ -53,18 +53,18 @@ hagg_bucket_1200,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket_1200,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket_1200,bench_workload_end_ns,11896
 hagg_bucket_1200,bench_workload_start_ns,1900
-hagg_bucket_1200,cell_area_um2,1476.31
+hagg_bucket_1200,cell_area_um2,1543.89
 hagg_bucket_1200,core_area_um2,8460.48
 hagg_bucket_1200,die_area_um2,8660.52
 hagg_bucket_1200,excepted_endpoints,0
 hagg_bucket_1200,exceptions,2
-hagg_bucket_1200,hold_slack_ns,0.004735
+hagg_bucket_1200,hold_slack_ns,0.006897
 hagg_bucket_1200,period_ns,0.833
-hagg_bucket_1200,power_mw,72.414
-hagg_bucket_1200,setup_slack_ns,0.097709
+hagg_bucket_1200,power_mw,72.6003
+hagg_bucket_1200,setup_slack_ns,0.076621
 hagg_bucket_1200,synth_cells,5994
-hagg_bucket_1200,timed_endpoints,11594
-hagg_bucket_1200,wire_length_um,112139
+hagg_bucket_1200,timed_endpoints,11630
+hagg_bucket_1200,wire_length_um,115648
 hagg_eco1,bench_sweep_tuples_per_kcycle,1699
 hagg_eco1,bench_uniform_tuples_per_kcycle,1747
 hagg_eco1,bench_workload_end_ns,13467

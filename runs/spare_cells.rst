@@ -1,0 +1,137 @@
+Spare cells in the 1.2 GHz grade
+================================
+
+Both levels of the grade were laid out again at 833 ps with spare cells (Plan, Spare cells): the
+partition from release 1.0's netlist with 18 clusters, the top from release 1.2's RTL with 40. The
+runs below are in ``runs.csv``.
+
+Partition
+---------
+
+bucket1200-d
+   16 clusters. The flow's sampler skipped every eighth row object rather than every eighth row
+   height, and the rows of the middle pin channel never came up, so no cluster stood there. The
+   spare report measured it on the routed DEF and failed::
+
+      distance: farthest row point (60.048, 34.000) um lies 31.60 um from cluster 10 (at most 15.00 um)
+      spare_report: FAIL, distance 31.60 um over 15.00 um at (60.048, 34.000)
+
+   The sampler now takes every eighth row height. With 16 clusters the farthest row point then
+   lay 14.31 um from a centre at placement, so the partition got 18.
+
+bucket1200-e
+   18 clusters, 324 spares, and the tree built with a skew bound of 15 ps. The spare report gives
+   a share of 3.24% of 10,010 logic cells and a farthest row point 15.00 um from a centre, at the
+   top of the middle pin channel, against the plan's 20 um. Sign-off gave SIGNOFF PASS, recorded
+   with ``--record``::
+
+      port_skew/func/SS/core_clk pass 0.015393 ns (at most 0.04165), u_partial_queue.count[1]$_SDFF_PP0_/CLK at 0.2421, mean 0.2267
+      drop/VSS 0.582 % (at most 1), 4.07 mV at clkbuf_5_3_0_core_clk (85.077, 34.02)
+      SIGNOFF PASS hagg_bucket_1200: 28 passed
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Figure
+        - bucket1200-c (release 2.0)
+        - bucket1200-e
+      * - Setup, hold at sign-off
+        - +97.7 ps, +4.7 ps
+        - +76.6 ps, +6.9 ps
+      * - Port skew at SS
+        - 41.33 ps
+        - 15.39 ps (limit 41.65)
+      * - Mean ``core_clk`` arrival at SS
+        - 195.8 ps
+        - 226.7 ps
+      * - Static drop
+        - 0.62%
+        - 0.58%
+      * - Power
+        - 72.4 mW
+        - 72.6 mW
+      * - Cell area
+        - 1,476 um²
+        - 1,544 um²
+
+   The tighter tree costs 31 ps of insertion inside the partition, which the top's tree takes up.
+   The outline and pins are release 1.0's, and equivalence, LVS and the partition's DRC draw passed
+   with the spares in place.
+
+Top
+---
+
+Every top run below has the same synthesis, floorplan and placement (40 clusters, farthest row
+sample 19.6 um from a centre at placement). None closed its detailed route in the time given.
+All of them stall at one place, the west edge of the first spill bank (x = 440 to 460 um), mostly
+on M6 over the bank, where every wire from the strip to the spill banks' pins and the output
+stage passes between the bank and the rows under it.
+
+top1200-04
+   Skew bound 40 ps (Plan, Clock insertion at the top). After the tree the latest register was at
+   401.9 ps and the partitions' pins at 132.2 ps, as planned. Global route read 136% of what
+   detailed routing can fill at (444.6, 21.7) um, and 2,685 tracks over 115%, fewer than
+   top1200-01's 6,859. Detailed routing ended its first start at 120 markers and then restarted
+   70 times between 19 and 70, all at x = 440 to 460 um. It was stopped after 15 minutes.
+
+top1200-05
+   The same with global-route adjustments of 0.3 on M2 to M6 over x = 436 to 462 um. Global route
+   still read 139% at (443.5, 12.5) um, with more tracks over 115% after repair (6,416), and the
+   first start stood at 331 markers after 12 passes. Stopped.
+
+top1200-06
+   top1200-04's global route with the two clusters nearest the hot spot removed (c06 at x = 463
+   um under the second bank, c33 at x = 430 um). The first start stood at 149 markers after 14
+   passes, in the same windows, so the spares there are not the cause.
+
+top1200-07
+   Skew bound 30 ps, release 2.0's setting: 692 tree buffers and a latest register at 440.3 ps.
+   The first start of detailed routing ended at 105 markers, the restarts at 17 to 54, and the
+   three mend rounds of the route stage brought 20 markers to 9 and 6 before the step's time-out
+   of one hour ended the run.
+
+top1200-08
+   Skew bound 40 ps with the SRAM clock buffers fed two levels above their register's leaf, to
+   see whether hold buffering at the banks' inputs was the cause. Hold repair after the tree
+   still added 5,167 buffers (5,726 in top1200-04), and global route after repair read 21,115
+   tracks over 115%. Stopped at global route.
+
+top1200-09
+   Skew bound 40 ps with global placement held to 30% density over x = 425 to 462 um. Global route
+   after repair read 23,753 tracks over 115%. Stopped at global route.
+
+Against release 2.0's top (top1200-03), which routed on the same floorplan, these placements put
+more cells near the first bank. Counted at global route over x = 430 to 444.5 um, the corridor
+under the first bank and the pin channel east of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Hold buffers
+     - ``u_merge`` cells
+     - ``u_output`` cells
+   * - top1200-03
+     - 2,415
+     - 285
+     - 124
+     - 129
+   * - top1200-07 (30 ps)
+     - 2,840
+     - 679
+     - 283
+     - 262
+   * - top1200-04 (40 ps)
+     - 3,006
+     - 855
+     - 283
+     - 260
+
+Global placement is timing driven, and it now sees the re-laid partition's views, whose
+``core_clk`` insertion is 31 ps longer. It pulls part of ``u_merge`` and ``u_output`` toward the
+banks, and their scan links take hold buffers there.
+
+top1200-10
+   top1200-04's settings with six mend rounds instead of three, and a step time-out of 2.5 hours,
+   since each mend round took 11 to 13 minutes.
