@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 4
-STEP_TIMEOUT := 3600
+STEP_TIMEOUT := 9000
 export THREADS
 
 # kit
@@ -403,38 +403,51 @@ $(G_LATENCY): $(BUILD)/checks/insert_latency_1200.stamp
 	python3 scripts/insert_latency.py --rtl $(G_TOP)/src/rtl --work $(BUILD)/checks/insert_latency_1200 --result $@
 
 grade: $(G_BUCKET)/final/hagg_bucket.gds $(call views_of,hagg_bucket_1200) $(MODES:%=$(G_BUCKET)/final/hagg_bucket_%.sdc) \
-  $(G_TOP)/final/hagg.gds $(call views_of,hagg_1200) $(MODES:%=$(G_TOP)/final/hagg_%.sdc) $(G_TOP)/final/hagg.png
+  $(G_BUCKET)/final/hagg_bucket.png $(G_TOP)/final/hagg.gds $(call views_of,hagg_1200) $(MODES:%=$(G_TOP)/final/hagg_%.sdc) \
+  $(G_TOP)/final/hagg.png $(G_TOP)/final/spares.png
 
-# sign-off of both grade configurations and the own checks on what they signed off
-.PHONY: signoff-grade
-signoff-grade: grade $(G_LATENCY) $(TOP)/final.odb
-	@mkdir -p $(BUILD)/signoff
+# sign-off of both grade configurations and the own checks on what they signed off, the spare
+# report of each level among them (Plan, Spare cells)
+SPARE_MIX := inv=2,buf=1,nand2=2,nor2=2,and2=1,or2=2,aoi21=1,oai21=1,aoi22=1,oai22=1,ao22=1,xor2=1,xnor2=1,flop=1
+signoff-bucket-1200: $(G_BUCKET)/final/hagg_bucket.gds $(G_BUCKET)/final/hagg_bucket.png $(call views_of,hagg_bucket_1200) \
+    $(MODES:%=$(G_BUCKET)/final/hagg_bucket_%.sdc)
+	$(call signoff_run,hagg_bucket_1200)
+	python3 scripts/check_floorplan.py $(G_BUCKET)/place.def --settings flow/hagg_bucket/setup.tcl \
+	  --chains $(G_BUCKET)/reports/scan_chains.rpt
+	scripts/scan_shift_sim --top hagg_bucket --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --chains $(G_BUCKET)/reports/scan_chains.rpt --work $(BUILD)/checks/scan_shift/hagg_bucket_1200
+	python3 scripts/spare_report.py $(G_BUCKET)/final/hagg_bucket.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --min-share 1.5 --max-distance 20 --mix $(SPARE_MIX)
+
+signoff-grade: signoff-bucket-1200 grade $(G_LATENCY) $(TOP)/final.odb
 	python3 scripts/power_sources.py $(G_TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_1200_power.toml
 	@cmp -s $(BUILD)/signoff/hagg_1200_power.toml signoff/hagg_power.toml || \
 	  { echo "signoff/hagg_power.toml does not match the grid of the grade's top"; exit 1; }
-	signoff run signoff/hagg_bucket_1200.toml | tee $(BUILD)/signoff/hagg_bucket_1200.log
-	signoff run signoff/hagg_1200.toml | tee $(BUILD)/signoff/hagg_1200.log
-	python3 scripts/check_floorplan.py $(G_BUCKET)/place.def --settings flow/hagg_bucket/setup.tcl \
-	  --chains $(G_BUCKET)/reports/scan_chains.rpt
+	$(call signoff_run,hagg_1200)
 	python3 scripts/check_floorplan.py $(G_TOP)/place.def --settings flow/hagg/setup.tcl \
 	  --chains $(G_TOP)/reports/scan_chains.rpt
 	python3 scripts/vt_share.py $(G_TOP)/final/hagg.def $(G_BUCKET)/final/hagg_bucket.def:4
+	python3 scripts/spare_report.py $(G_TOP)/final/hagg.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(G_BUCKET_LEF) \
+	  --min-share 1.5 --max-distance 25 --mix $(SPARE_MIX)
 	scripts/scan_shift_sim --top hagg --netlist $(G_TOP)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
-	  --chains $(G_TOP)/reports/scan_chains.rpt --partition-chains $(G_BUCKET)/reports/scan_chains.rpt
+	  --chains $(G_TOP)/reports/scan_chains.rpt --partition-chains $(G_BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg_1200
 	scripts/xprop_check --netlist $(G_TOP)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
 	  --work $(BUILD)/checks/xprop_1200
-	FLAT_REPORTS=$(BUILD)/checks/flat_timing_1200 FLAT_CONSTRAINTS=constraints/hagg_1200 \
-	  FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_1200/layout/final.v \
-	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_1200/parasitics/SS.spef \
-	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_1200/parasitics/FF.spef \
-	  FLAT_PARTITION_NETLIST=$(BUILD)/signoff/hagg_bucket_1200/layout/final.v \
-	  FLAT_PARTITION_SPEF_SS=$(BUILD)/signoff/hagg_bucket_1200/parasitics/SS.spef \
-	  FLAT_PARTITION_SPEF_FF=$(BUILD)/signoff/hagg_bucket_1200/parasitics/FF.spef $(flat_timing)
+	$(call grade_flat_timing,hagg_1200,$(BUILD)/checks/flat_timing_1200)
 	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(G_TOP)/final.odb PIN_IR_CONFIG=signoff/hagg_1200.toml \
 	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_1200 PIN_IR_PARTITION=$(BUILD)/signoff/hagg_bucket_1200 \
 	  PIN_IR=$(BUILD)/checks/pin_ir_1200
 	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_1200 OVERFLOW_RTL="$(G_TOP_RTL)" \
 	  OVERFLOW_BENCH="$(patsubst tb/%,$(G_TOP)/src/tb/%,$(BENCH_FILES))"
+
+# flat timing of a grade top with the grade's partition: $(1) sign-off configuration, $(2) reports
+grade_flat_timing = FLAT_REPORTS=$(2) FLAT_CONSTRAINTS=constraints/hagg_1200 \
+  FLAT_TOP_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
+  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/$(1)/parasitics/SS.spef FLAT_TOP_SPEF_FF=$(BUILD)/signoff/$(1)/parasitics/FF.spef \
+  FLAT_PARTITION_NETLIST=$(BUILD)/signoff/hagg_bucket_1200/layout/final.v \
+  FLAT_PARTITION_SPEF_SS=$(BUILD)/signoff/hagg_bucket_1200/parasitics/SS.spef \
+  FLAT_PARTITION_SPEF_FF=$(BUILD)/signoff/hagg_bucket_1200/parasitics/FF.spef $(flat_timing)
 
 # ECO 2: CTRL.sweep_hold, a metal-only change on the spared top of the 1.2 GHz grade
 # (Plan, ECO 2). Its RTL and bench changes are patches, applied after ECO 1's.
@@ -529,6 +542,39 @@ $(ECO2)/final/region.png: $(ECO2)/final.odb $(ECO2)/patch.tcl flow/lib/spare_pic
 	@$(call spare_picture,$(ECO2)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO2)/patch.tcl PICTURE_AREA="$(ECO2_PICTURE_AREA)")
 $(eval $(call gds_rule,hagg_eco2,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
+ECO2_LATENCY := $(BUILD)/checks/insert_latency_eco2.json
+$(BUILD)/checks/insert_latency_eco2.stamp: $(TOP_RTL) $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(wildcard macros/*.sv) \
+    scripts/insert_latency.py scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py \
+    $(KIT_STAMP) $(ECO2)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO2)/src/ready,$^))
+$(ECO2_LATENCY): $(BUILD)/checks/insert_latency_eco2.stamp
+	python3 scripts/insert_latency.py --rtl $(ECO2)/src/rtl --work $(BUILD)/checks/insert_latency_eco2 --result $@
+
+# the masks that ECO 2 rewrote, by a comparison of the base's and the ECO's DEF layer by layer
+$(ECO2)/reports/changed_layers.txt: $(ECO2)/final.odb $(G_TOP)/final.odb scripts/changed_layers.py
+	python3 scripts/changed_layers.py $(G_TOP)/final/hagg.def $(ECO2)/final/hagg.def --lef $(TECH_LEF) \
+	  --out $@ > $(ECO2)/reports/changed_layers.rpt || { tail -5 $(ECO2)/reports/changed_layers.rpt; exit 1; }
+	@tail -1 $(ECO2)/reports/changed_layers.rpt
+
+# ECO 2's top: sign-off and the own checks of the grade's top
+signoff-eco2: signoff-bucket-1200 eco2 $(ECO2_LATENCY) $(ECO2)/reports/changed_layers.txt
+	python3 scripts/power_sources.py $(ECO2)/final/hagg.def -o $(BUILD)/signoff/hagg_eco2_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_eco2_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of ECO 2's top"; exit 1; }
+	$(call signoff_run,hagg_eco2)
+	python3 scripts/vt_share.py $(ECO2)/final/hagg.def $(G_BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg --netlist $(ECO2)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --chains $(G_TOP)/reports/scan_chains.rpt --partition-chains $(G_BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg_eco2
+	scripts/xprop_check --netlist $(ECO2)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --work $(BUILD)/checks/xprop_eco2
+	$(call grade_flat_timing,hagg_eco2,$(BUILD)/checks/flat_timing_eco2)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(ECO2)/final.odb PIN_IR_CONFIG=signoff/hagg_eco2.toml \
+	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_eco2 PIN_IR_PARTITION=$(BUILD)/signoff/hagg_bucket_1200 \
+	  PIN_IR=$(BUILD)/checks/pin_ir_eco2
+	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_eco2 OVERFLOW_RTL="$(ECO2_RTL)" \
+	  OVERFLOW_BENCH="$(patsubst tb/%,$(ECO2)/src/tb/%,$(BENCH_FILES))"
+
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json
 $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \
@@ -585,46 +631,54 @@ $(1)/manifest.txt: $(1).stamp
 endef
 # The release grade's top is ECO 1's, made on release 1.0's routed top.
 $(eval $(call handoff_rule,$(HANDOFF),$(BUCKET),$(ECO1),hagg_bucket,hagg_eco1,$(ECO1_LATENCY),1.06 GHz$(COMMA) core_clk 943 ps,$(LAYOUT_RUNS),--eco "ECO 1" --start $(TOP)/final.odb,$(TOP)/final.odb))
-$(eval $(call handoff_rule,$(HANDOFF_1200),$(G_BUCKET),$(G_TOP),hagg_bucket_1200,hagg_1200,$(G_LATENCY),1.2 GHz$(COMMA) core_clk 833 ps,$(LAYOUT_RUNS_1200)))
+# The grade's top is ECO 2's, made on the grade's spared top.
+$(eval $(call handoff_rule,$(HANDOFF_1200),$(G_BUCKET),$(ECO2),hagg_bucket_1200,hagg_eco2,$(ECO2_LATENCY),1.2 GHz$(COMMA) core_clk 833 ps,$(LAYOUT_RUNS_1200),--eco "ECO 2" --start $(G_TOP)/final.odb --masks $(ECO2)/reports/changed_layers.txt,$(G_TOP)/final.odb $(ECO2)/reports/changed_layers.txt))
 
-handoff: gds views pictures eco1 grade $(HANDOFF)/manifest.txt $(HANDOFF_1200)/manifest.txt
+handoff: gds views pictures eco1 grade eco2 $(HANDOFF)/manifest.txt $(HANDOFF_1200)/manifest.txt
 
-# Sign-off of both levels, ECO 1's top and both levels of the 1.2 GHz grade, with the project's own
-# checks on what they signed off, then the hand-off, which records sign-off's figures and so comes
-# after it.
-signoff: gds views pictures overflow $(LATENCY)
-	@mkdir -p $(BUILD)/signoff
+# Sign-off of release 1.0's levels, ECO 1's top, both levels of the 1.2 GHz grade and ECO 2's top,
+# each with the project's own checks on what it signed off, then the hand-off, which records
+# sign-off's figures and so comes after them. A top's run needs its partition's report, and runs
+# of independent configurations may go side by side (make -j), each at SIGNOFF_JOBS threads.
+SIGNOFF_JOBS := 4
+signoff_run = mkdir -p $(BUILD)/signoff; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/$(1).log
+
+.PHONY: signoff signoff-bucket signoff-top signoff-eco1 signoff-bucket-1200 signoff-grade signoff-eco2
+signoff: signoff-top signoff-eco1 signoff-grade signoff-eco2
+	@$(MAKE) --no-print-directory handoff
+
+signoff-bucket: $(BUCKET)/final/hagg_bucket.gds $(BUCKET)/final/hagg_bucket.png abstract
+	$(call signoff_run,hagg_bucket)
+	python3 scripts/check_floorplan.py $(BUCKET)/place.def
+	scripts/scan_shift_sim --top hagg_bucket --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --chains $(BUCKET)/reports/scan_chains.rpt --work $(BUILD)/checks/scan_shift/hagg_bucket
+
+signoff-top: signoff-bucket gds views pictures overflow $(LATENCY)
 	python3 scripts/power_sources.py $(TOP)/final/hagg.def -o $(BUILD)/signoff/hagg_power.toml
 	@cmp -s $(BUILD)/signoff/hagg_power.toml signoff/hagg_power.toml || \
 	  { echo "signoff/hagg_power.toml does not match the grid of this layout: take $(BUILD)/signoff/hagg_power.toml"; exit 1; }
-	signoff run signoff/hagg_bucket.toml | tee $(BUILD)/signoff/hagg_bucket.log
-	signoff run signoff/hagg.toml | tee $(BUILD)/signoff/hagg.log
-	python3 scripts/check_floorplan.py $(BUCKET)/place.def
+	$(call signoff_run,hagg)
 	python3 scripts/check_floorplan.py $(TOP)/place.def
 	python3 scripts/vt_share.py $(TOP)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
-	scripts/scan_shift_sim --top hagg_bucket --netlist $(BUCKET)/final/hagg_bucket.v \
-	  --chains $(BUCKET)/reports/scan_chains.rpt
 	scripts/scan_shift_sim --top hagg --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
-	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
+	  --chains $(TOP)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg
 	scripts/xprop_check --netlist $(TOP)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v
 	$(call flat_timing)
 	@$(MAKE) --no-print-directory pin-ir
-	@$(MAKE) --no-print-directory signoff-eco1
-	@$(MAKE) --no-print-directory signoff-grade
-	@$(MAKE) --no-print-directory handoff
 
 # ECO 1's top: sign-off and the same own checks
-.PHONY: signoff-eco1
-signoff-eco1: eco1 $(ECO1_LATENCY)
+signoff-eco1: signoff-bucket eco1 $(ECO1_LATENCY)
 	python3 scripts/power_sources.py $(ECO1)/final/hagg.def -o $(BUILD)/signoff/hagg_eco1_power.toml
 	@cmp -s $(BUILD)/signoff/hagg_eco1_power.toml signoff/hagg_power.toml || \
 	  { echo "signoff/hagg_power.toml does not match the grid of ECO 1's top"; exit 1; }
-	signoff run signoff/hagg_eco1.toml | tee $(BUILD)/signoff/hagg_eco1.log
+	$(call signoff_run,hagg_eco1)
 	python3 scripts/check_floorplan.py $(ECO1)/groute.def --settings flow/hagg/setup.tcl \
 	  --chains $(ECO1)/reports/scan_chains.rpt
 	python3 scripts/vt_share.py $(ECO1)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
 	scripts/scan_shift_sim --top hagg --netlist $(ECO1)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
-	  --chains $(ECO1)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt
+	  --chains $(ECO1)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg_eco1
 	scripts/xprop_check --netlist $(ECO1)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
 	  --work $(BUILD)/checks/xprop_eco1
 	FLAT_REPORTS=$(BUILD)/checks/flat_timing_eco1 FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_eco1/layout/final.v \
@@ -659,7 +713,7 @@ pin-ir:
 	@test -f $(PIN_IR_ODB) || { echo "pin_ir: FAIL, cannot check: $(PIN_IR_ODB) is missing"; exit 1; }
 	@python3 scripts/pin_ir.py inputs --config $(PIN_IR_CONFIG) --power $(PIN_IR_SIGNOFF)/power/instances.tsv \
 	  --partition hagg_bucket --partition-signoff $(PIN_IR_PARTITION) --out $(PIN_IR)
-	@$(call layout,hagg,pin_ir,PIN_IR=$(PIN_IR) PIN_IR_ODB=$(PIN_IR_ODB) PARTITION=hagg_bucket)
+	@$(call layout,hagg,pin_ir,PIN_IR=$(PIN_IR) PIN_IR_ODB=$(PIN_IR_ODB) PARTITION=hagg_bucket,_$(notdir $(PIN_IR)))
 	@python3 scripts/pin_ir.py check --folder $(PIN_IR) --partition-signoff $(PIN_IR_PARTITION) \
 	  --signoff-ir $(PIN_IR_SIGNOFF)/ir --odb $(PIN_IR_ODB)
 

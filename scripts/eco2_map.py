@@ -528,10 +528,12 @@ def main():
     # each trigger register's functional loads read its output ORed with the hold: its inverted
     # output, so OR2(!trigger, hold) is !(trigger & !hold); scan links keep the register
     moved = []
+    masked_nets = []
     for name, net, inverted in triggers:
         if not inverted:
             sys.exit(f"eco2_map: {name} has no inverted output")
-        masked = new_net(f"masked_{len(moved)}")
+        masked = new_net(f"masked_{len(masked_nets)}")
+        masked_nets.append(masked)
         gate("or2", [net, hold], masked, places[name], f"mask of {name.split('$')[0]}")
         for load, pin in design.loads.get(net, []):
             if pin == "SI" or scan_only(design, load):

@@ -17,8 +17,3 @@ set clock_skew_limit 40
 set spare_clusters 40
 set spare_distance 25.0
 set spare_clock core_clk
-
-# No cluster within 8 um of a macro or partition: the spill banks' pin fields and the corridor
-# under them are the strip's most crowded routing, where a first layout with two clusters there
-# did not close its detailed route.
-set spare_macro_clearance 8.0

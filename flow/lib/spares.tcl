@@ -26,35 +26,8 @@ foreach name {spare_clusters spare_distance spare_clock} {
   }
 }
 
-# Rows within the clearance of a macro or hardened block are left to the wires of its pin
-# field, and get no cluster.
-set keep_out [list]
-if {[info exists spare_macro_clearance]} {
-  set clearance [expr {round($spare_macro_clearance * $dbu)}]
-  foreach inst [$design_block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
-    }
-  }
-}
-
-proc spare_kept_out {x y keep_out dbu} {
-  set x [expr {$x * $dbu}]
-  set y [expr {$y * $dbu}]
-  foreach box $keep_out {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # sample points of the rows, every 2 um along a row and on every eighth row height
 set samples [list]
-set cluster_sites [list]
 set core [$design_block getCoreArea]
 set row_height [[[lindex [$design_block getRows] 0] getSite] getHeight]
 foreach row [$design_block getRows] {
@@ -70,13 +43,8 @@ foreach row [$design_block getRows] {
   }
   lappend samples [list [expr {$x1 - 0.5}] $y]
 }
-foreach point $samples {
-  if {![spare_kept_out {*}$point $keep_out $dbu]} {
-    lappend cluster_sites $point
-  }
-}
-if {[llength $cluster_sites] < $spare_clusters} {
-  error "spares: [llength $cluster_sites] row samples clear of macros for $spare_clusters clusters"
+if {[llength $samples] < $spare_clusters} {
+  error "spares: [llength $samples] row samples for $spare_clusters clusters"
 }
 
 proc spare_nearest {point centres} {
@@ -96,15 +64,14 @@ proc spare_nearest {point centres} {
   return [list $best $best_distance]
 }
 
-# Cluster centres: the farthest sample clear of macros from those chosen, from the middle one
-# on, then moved to the mean of the samples nearest to each and back onto the nearest sample
-# clear of macros, so that the clusters spread evenly over the rows rather than along their
-# edges.
-set centres [list [lindex $cluster_sites [expr {[llength $cluster_sites] / 2}]]]
+# Cluster centres: the farthest sample from those chosen, from the middle sample on, then
+# moved to the mean of the samples nearest to each and back onto the nearest sample, so that
+# the clusters spread evenly over the rows rather than along their edges.
+set centres [list [lindex $samples [expr {[llength $samples] / 2}]]]
 while {[llength $centres] < $spare_clusters} {
   set far ""
   set far_distance -1
-  foreach point $cluster_sites {
+  foreach point $samples {
     set distance [lindex [spare_nearest $point $centres] 1]
     if {$distance > $far_distance} {
       set far_distance $distance
@@ -128,7 +95,7 @@ for {set round 0} {$round < 8} {incr round} {
       continue
     }
     set mean [list [expr {$sx / $count}] [expr {$sy / $count}]]
-    set snapped [lindex $cluster_sites [lindex [spare_nearest $mean $cluster_sites] 0]]
+    set snapped [lindex $samples [lindex [spare_nearest $mean $samples] 0]]
     lappend moved $snapped
   }
   set centres $moved
