@@ -764,7 +764,7 @@ FORCE:
 include model/murphi/model.mk
 
 # continuous integration: model and cases, the bench with coverage and mutants at both levels, ECO 1's
-# patched bench, the partition through global placement with its floorplan, scan and equivalence
+# and ECO 2's patched benches, the partition through global placement with its floorplan, scan and equivalence
 # checks, and each level's constraints, at 1.06 GHz and at the 1.2 GHz grade, held to the limits
 # before routing
 CI_OUT := $(BUILD)/ci/signoff
@@ -776,6 +776,8 @@ ci: ci-place
 	signoff run signoff/hagg.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/hagg
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/hagg_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco1
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/hagg_eco2.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco2
 	signoff run signoff/hagg_bucket.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket.early
 	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-top-netlist
 	signoff run signoff/hagg.toml --early $(BUILD)/ci/hagg/synth/hagg.v --out $(CI_OUT)/hagg.early

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each fault below was found by working a concrete case through the plan before design work, and is fixed in Plan unless its row says otherwise. Rows E1 to E7 were found before ECO 1's first run, and rows G1 to G16 by a reading of Plan, Speed grade 1.2 GHz before the grade's first detailed route.
+Each fault below was found by working a concrete case through the plan before design work, and is fixed in Plan unless its row says otherwise. Rows E1 to E7 were found before ECO 1's first run, rows G1 to G16 by a reading of Plan, Speed grade 1.2 GHz before the grade's first detailed route, and rows S1 to S4 and X1 to X10 by a reading of Plan, Spare cells and Plan, ECO 2 before ECO 2's first run.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,73 @@ Each fault below was found by working a concrete case through the plan before de
      - minor
      - The plan records the path after the repair on extracted wires (+35.2 ps).
      - Runs, Speed grade 1.2 GHz
+   * - S1
+     - Spare cells: Plan, Speed grade 1.2 GHz still said that the grade uses release 1.0's partition layout and compares its GDS byte for byte, which the first spare cell breaks.
+     - moderate
+     - The grade's partition is release 2.1's own layout with its own runs and sign-off, and the byte compare is gone from ``make signoff``. Its port skew, flat timing and drop are judged again.
+     - bucket1200-e (runs, Spare cells in the 1.2 GHz grade)
+   * - S2
+     - Spare cells: a partition laid out again could push an ``sw_*`` flop away from its pin, which the partition's 400 ps output budget lets through while the top's side takes about 600 ps.
+     - moderate
+     - No change to the budget. Flat timing of both levels checks the combined sweep bus paths at 833 ps.
+     - Not run: flat timing needs a routed spared top, which no layout reached (``signoff/pending``)
+   * - S3
+     - Spare cells: a 15 ps build bound plus up to 25 ps from routing gives 40 ps, not the stated 30 ps target.
+     - moderate
+     - The target is sign-off's 41.65 ps with at least 10 ps to spare, and the bound is derived from release 1.0's measured growth of 11.3 ps.
+     - bucket1200-e: 15.39 ps against 41.65 ps
+   * - S4
+     - Spare cells: the 390 ps arrival target named no means, and the top's share and spare flops per chain used release 1.0's counts.
+     - minor
+     - Plan, Clock insertion at the top gives the cause (the skew bound) and the means (a bound of 40 ps). Share and chain figures are taken from the grade's own counts.
+     - Clock stage of top1200-04 (latest register 401.9 ps); the top's sign-off was not reached (runs, Spare cells in the 1.2 GHz grade)
+   * - X1
+     - ECO 2: a net that gains a load is routed again on M2 to M4 alone, so one that had wires above M4 loses them and changes masks that the ECO keeps.
+     - serious
+     - The mapping script takes only copies and spares whose nets stay on M1 to M4, and stops before any route if a net that must change reaches higher.
+     - ``scripts/eco2_map.py`` stops on such a net; the frozen layers of ECO 2's sign-off were not reached (``signoff/pending``)
+   * - X2
+     - ECO 2: ECO 1's route leaves the clock tree's nets free, and the router moved two of them in eco1-09; a moved clock wire on M5 or above breaks the frozen layers.
+     - moderate
+     - ECO 2 holds the clock tree's nets too.
+     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+   * - X3
+     - ECO 2: the spare flop keeps a spare's name, which the reference netlist does not have.
+     - moderate
+     - The spare keeps its name, since the frozen set compares the base's cells by name and place; the equivalence checks match it by function. ``CTRL`` has no clock gate.
+     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+   * - X4
+     - ECO 2: masking the trigger registers at every load also changes the watermark victim choice, which a register loaded without a start would see.
+     - moderate
+     - No register of ``hagg_sweep`` loads the victim without a start, so every next state is the RTL's; the plan states the argument.
+     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+   * - X5
+     - ECO 2: no slack was given for the new paths, and the ECO can add no cell to mend one.
+     - moderate
+     - The slack of each new path is read on the routed ECO at SS and FF and recorded.
+     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+   * - X6
+     - ECO 2: one fault patch shows only the interval trigger, and the seed-7 resets run is dropped.
+     - moderate
+     - ``+test=sweep_hold`` checks every row of Interface, Sweep hold, both resets included; three more faults made by hand (a bit that holds nothing, a hold of the watermark trigger alone, a hold that also stops the flush) failed it when the test was written. The seed-8 resets run stays.
+     - ``signoff run signoff/hagg_eco2.toml --only bench`` and ``--only faults``, both passed; ECO 2's bench runs in CI
+   * - X7
+     - ECO 2: one DRC draw checks about a fifth of the windows that hold a changed net.
+     - moderate
+     - The ECO top gets the default draw and seeds 2 to 7, recorded with the windows that hold a changed net.
+     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+   * - X8
+     - ECO 2: the spare report would count taken spares as free, or fail a cluster that lost its flop.
+     - moderate
+     - The report judges the base levels only; the ECO's taken spares are listed in its patch report.
+     - Spare report of bucket1200-e (passed) and of top1200-04 at global route (passed); ``make signoff`` runs it on both base levels
+   * - X9
+     - ECO 2: a sweep decided in the cycle before the bit takes effect still starts, which Interface did not say.
+     - minor
+     - Interface, Sweep hold has the row.
+     - Not tested: the bench checks no sweep at that cycle boundary (listed in Plan, ECO 2)
+   * - X10
+     - ECO 2: the cone assumes one ``write_hit_ctrl`` net, one or two decode nets and five unique trigger registers; spares and ties are dont_touch.
+     - minor
+     - The mapping script stops on a clone or a missing net, and the edit clears dont_touch on a cell or tie net only while it reconnects it.
+     - ``scripts/eco2_map.py`` on top1200-04's global route; the edit's handling of dont_touch is untried (``signoff/pending``)

@@ -346,6 +346,8 @@ A write to ``CTRL`` loads ``enable`` and ``sweep_hold`` together, so the host wr
      - The sweep starts at the first decision after the write takes effect, on the victim that the rules give at that time.
    * - The bit is set while a sweep runs
      - The sweep finishes. No watermark or interval sweep follows it until the bit is cleared.
+   * - A trigger is decided in the cycle before a write of 1 takes effect
+     - That sweep starts, since it was decided with the bit at 0. No later decision starts one.
    * - A flush is written while the bit is 1
      - Every partition with a nonzero fill is drained, as with the bit at 0.
    * - ``WATERMARK`` is written while the bit is 1

@@ -572,12 +572,12 @@ Timing, IR drop, DRC and every other limit are those of the top. The own checks 
 Speed grade 1.2 GHz
 -------------------
 
-The grade serves the chip's faster bin. It has release 1.2's function, ECO 1's ``IN_STALLS`` and ``OUT_STALLS`` included, with ``core_clk`` at 1.2 GHz, a period of 833 ps. Everything else is the specification's, as for release 1.x: ``cfg_clk`` at 200 MHz and asynchronous, scan shift at 100 MHz, the modes ``func`` and ``shift``, SS at 0.63 V and 100 C with 5% OCV and hold also at FF, 30 ps of setup and 8 ps of hold uncertainty, the same port delays in ps, the same layers, SLVT share and drop shares, an insert latency of at most 6 cycles and the same throughput targets. The grade's sign-off configurations are ``signoff/hagg_bucket_1200.toml`` and ``signoff/hagg_1200.toml``. They have their own design files at 0.833 ns, constraints per mode at the grade's period (``constraints/*_1200_*.sdc``) and build folders of their own (``build/hagg_bucket_1200``, ``build/hagg_1200``), and the top has release 1.x's power feed (``signoff/hagg_power.toml``). Each top names its own grade's partition run, because the partition runs of both grades judge the same GDS. A reviewer who had no part in it read this section before the grade's first detailed route, and its faults are rows G1 to G16 of Design review.
+The grade serves the chip's faster bin. It has release 1.2's function, ECO 1's ``IN_STALLS`` and ``OUT_STALLS`` included, with ``core_clk`` at 1.2 GHz, a period of 833 ps. Everything else is the specification's, as for release 1.x: ``cfg_clk`` at 200 MHz and asynchronous, scan shift at 100 MHz, the modes ``func`` and ``shift``, SS at 0.63 V and 100 C with 5% OCV and hold also at FF, 30 ps of setup and 8 ps of hold uncertainty, the same port delays in ps, the same layers, SLVT share and drop shares, an insert latency of at most 6 cycles and the same throughput targets. The grade's sign-off configurations are ``signoff/hagg_bucket_1200.toml`` and ``signoff/hagg_1200.toml``. They have their own design files at 0.833 ns, constraints per mode at the grade's period (``constraints/*_1200_*.sdc``) and build folders of their own (``build/hagg_bucket_1200``, ``build/hagg_1200``), and the top has release 1.x's power feed (``signoff/hagg_power.toml``). Each top names its own grade's partition run. A reviewer who had no part in it read this section before the grade's first detailed route, and its faults are rows G1 to G16 of Design review.
 
 Sources
 ~~~~~~~
 
-The grade is built from release 1.2's RTL. ``make`` copies ``rtl/`` and ``tb/`` to ``build/hagg_1200/src``, applies ECO 1's patches (``eco/``) and then the grade's own patches in ``grade_1200/``, in name order. ``rtl/`` stays release 1.0's, so that ``make`` still rebuilds releases 1.0 and 1.2 unchanged. A grade patch is made only where a path cannot close in the layout, and each names the report line that calls for it. A patch may change only the top's modules, since the partition's layout is release 1.0's, and ``make`` stops on one that touches a partition file. No path called for a patch (Worst paths of the first placement), so ``grade_1200/`` does not exist and the grade's function at the ports is release 1.2's.
+The grade is built from release 1.2's RTL. ``make`` copies ``rtl/`` and ``tb/`` to ``build/hagg_1200/src``, applies ECO 1's patches (``eco/``) and then the grade's own patches in ``grade_1200/``, in name order. ``rtl/`` stays release 1.0's, so that ``make`` still rebuilds releases 1.0 and 1.2 unchanged. A grade patch is made only where a path cannot close in the layout, and each names the report line that calls for it. A patch may change only the top's modules, since the partition's netlist is release 1.0's, and ``make`` stops on one that touches a partition file. No path called for a patch (Worst paths of the first placement), so ``grade_1200/`` does not exist and the grade's function at the ports is release 1.2's.
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
@@ -654,13 +654,13 @@ The macros' power is scaled by 1200/1060: 4.53 mW per ``fakeram_256x64``, 3.40 m
 Floorplan
 ~~~~~~~~~
 
-The partition keeps the outline of the RTL freeze. Release 1.0's partition (bucket-09) passed sign-off at 833 ps with the grade's port budgets (bucket1200-b), so the grade uses that layout unchanged. Its files are copied into the grade's folder, its GDS is compared byte for byte with release 1.0's in ``make signoff``, and only its views and plain SDC are written again, under the grade's constraints and one corner a session.
+The partition keeps the outline of the RTL freeze. Release 1.0's partition (bucket-09) passed sign-off at 833 ps with the grade's port budgets (bucket1200-b), so release 2.0 used that layout unchanged, with its views and plain SDC written again under the grade's constraints. From release 2.1 the grade's partition is laid out again at 833 ps from release 1.0's netlist, with spare cells (Spare cells), and has its own runs and sign-off.
 
 The top keeps release 1.0's outline and pins, because the grade drops into the same place in the chip. Its floorplan is release 1.0's script (``flow/hagg/floorplan.tcl``): the partitions in one row with the same channels, the spill banks under the notch and the 48 um strip. Each signal pin is then placed where release 1.0's routed top DEF has it and fixed (``flow/hagg_1200/floorplan.tcl``), so the pin placer moves none, and sign-off's frozen set (``pins``, ``pin_order`` and ``outline`` from that DEF) checks it. That DEF is a prerequisite of the grade's floorplan. Placement, clock tree and wires are the grade's own, with release 1.0's flow settings: a placement density of 0.30, a skew target of 30 ps at the port registers, and repair margins of 10 ps for setup and 4 ps for hold. The grid is release 1.0's, so the power feed is the same.
 
 Global route of the first placement reported no overflow, but more crowding than release 1.0's: 6,859 tracks over 115% against 1,909, up to 140% near (450, 20) um at the output stage and the spill buffer, and 11% more wire. No gcell edge was short of free tracks, so the first layout went on to detailed routing as it stood, with a lower placement density in the strip's east end as the next step had the router left markers there.
 
-DRC is sampled by sign-off, 168 of the top's 840 windows a run. The grade's top gets the default draw and seeds 2 to 7, as release 1.2's top did, recorded with the window map. The partition's draws are release 1.0's (97.8% of its windows), since its GDS is the same.
+DRC is sampled by sign-off, 168 of the top's 840 windows a run. The grade's top gets the default draw and seeds 2 to 7, as release 1.2's top did, recorded with the window map. Release 2.0's partition draws were release 1.0's (97.8% of its windows), since its GDS was the same. Release 2.1's partition gets draws of its own until 95% of its windows are drawn.
 
 Worst paths of the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,3 +690,197 @@ Synthesis at 833 ps gave 23,419 cells (9,128 flops), against 23,293 at 943 ps fo
 After the tree the worst path was ``out_ready`` to the output stage's port clock gate (+17.7 ps), and after global route the spill buffer's head mask, from ``u_spill.read_pointer_plus_one[0]`` through an OR of fanout 23 and ten gates to ``u_spill.head_mask[1]`` (-1.3 ps). That path reads the next word's mask out of a 128-entry flop array (``mask_store[read_pointer_plus_one]``), and the OR is its decode. The repair on extracted wires took it to +35.2 ps, so it needed no patch.
 
 The ``OUT_STALLS`` increment was the worst path of ECO 1's top (+30.4 ps at 943 ps), a ripple of 20 gates placed at the output stage, where ECO 1 had to fit it between start cells. The grade synthesizes the counter again with the rest of the top at 833 ps and places it with the other counters beside the read mux. Synthesis still builds the carry as a chain of OR gates, 19 of them, but placed together they leave +98.5 ps at placement, with no repair cell on the path (top1200-01, place stage). Its cause was the ECO's placement, not the adder, so the grade changes neither the RTL nor synthesis for it. Repair after the tree later rebuilt part of its cone among 322 others, and the path had +191.4 ps at global route (runs, Speed grade 1.2 GHz).
+
+Spare cells
+-----------
+
+From release 2.1 both levels of the 1.2 GHz grade carry spare cells in their base layers, so that a late fix of the function costs the metal masks alone. The spares are placed by the flow (``flow/lib/spares.tcl``) right after global placement, before the scan chains are stitched, and both levels are laid out again at 833 ps around them from the same RTL and limits. ECO 2 is the first change made on them.
+
+Cluster
+~~~~~~~
+
+The cell mix follows the fixes that this design's logic would take. A register map fix needs an address decode (NAND2, NOR2, AND2), a read mux term (AO22, OR2), a loaded bit with its reset (a mux as OAI22 or AO22, an AND2 for the reset) and a flop. A sweep control or dispatch fix gates a trigger, a valid or a credit (AND2, OR2, NOR2) or changes a priority (AOI21, OAI21). A compare fix changes an equality or a hit term (XOR2, XNOR2, NAND2). An accumulate or landing fix changes a carry, a pointer or a toggle (XOR2, AOI21, OAI21). Inverters and buffers restore polarity, since the scan flops have only an inverted output, and drive a net to a few loads. ASAP7 has no two-input mux, so the mux is an AO22 or OAI22 with an inverter on the select.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter, buffer
+     - ``INVx2``, ``BUFx2``
+     - 2, 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1, 2
+   * - AOI21, OAI21, AOI22, OAI22, AO22
+     - ``*x1``
+     - 1 each
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - Scan flop
+     - ``SDFHx1``
+     - 1
+   * - Tie cells
+     - ``TIELOx1``
+     - 2
+
+Each kind has the smallest size that the flow's dont-use list leaves, LVT like the rest of the logic. These drive a net of some 20 um and four loads within a few ps of the cells that synthesis picks for such nets. A cluster has 18 spares, counted without its ties, and the second OR2 and the pairs of inverters, NAND2 and NOR2 are there because a fix that gates several register outputs takes one gate each.
+
+Every input is tied low through the cluster's two ``TIELOx1`` cells, about 20 pins each, and every output stays open. Gates and ties are dont_touch, so that repair and buffer removal leave them, and they sit on no timing path. Spares are named ``spare_cNN_KIND_K``, and the ties ``spare_cNN_tie_K``.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop takes its clock from the ``core_clk`` port's net and its scan enable from ``scan_en`` when it is created, its D from a tie, and its scan input from the stitcher. The tree builder thus gives it a leaf of the tree like any other register, and the stitcher puts it on a ``core_clk`` chain by location. An ECO that uses one leaves its clock and scan links as they are, so no flop falls off a chain and no tree is rebuilt. The flop is left free of dont_touch, because the tree builder stops at a register that may not be touched. The cost is 18 more sinks in the partition (0.8% of its 2,251) and 40 at the top (0.4% of 9,128): that share of the leaf wiring and clock pin power, a few more tree buffers, four or five more flops on each of the partition's four chains and two or three on each of the top's fifteen ``core_clk`` chains. The tree balances the spare flops with the rest, so they add no skew of their own.
+
+Share and pitch
+~~~~~~~~~~~~~~~
+
+Cluster centres are chosen on samples of the rows, 2 um apart along every eighth row: each next one at the sample farthest from those chosen, then all of them moved in a few rounds to the mean of the samples nearest to each, so that they spread over the rows rather than along their edges. The legalizer then fits each cluster's cells into the rows around its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rows
+     - Clusters
+     - Spares
+     - Share of logic cells
+     - Distance bound
+   * - Partition
+     - a 2.7 um band along the pin edge, the two 5.9 um pin channels and the column beside the valid macro
+     - 18
+     - 324
+     - at least 1.5% (3.2% of 10,010 at release 2.1)
+     - 20 um
+   * - Top
+     - the 48 um strip, 554 um long, and the strips between the spill banks
+     - 40
+     - 720
+     - at least 1.5% (1.84% of 39,224 at global route, top1200-04)
+     - 25 um
+
+The partition's rows are mostly narrow channels, so it needs more clusters for its area than the top, and its share is higher. On the routed partition (bucket1200-e) the farthest row point lies 15.0 um from a cluster, at the top of the middle pin channel, and on the top at global route (top1200-04) 20.7 um. ``scripts/spare_report.py`` measures share, distance and mix on each level's routed DEF: it samples the rows every micron and takes the distance from each sample to the nearest cluster centre. It runs in ``make signoff`` and fails a level whose share is below 1.5%, whose farthest row point lies beyond the bound, or whose clusters lack a kind. The tests in ``tests/test_spare_report.py`` show it failing on a missing cluster, too few spares, a cluster without its NAND2 and an unreadable file.
+
+Budgets of the re-layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Target of the re-layout
+   * - Partition port skew at SS
+     - 41.33 ps against 41.65 ps
+     - sign-off's limit of 41.65 ps with at least 10 ps to spare; the tree is built with a skew bound of 15 ps instead of 30, since release 1.0's grew by 11.3 ps from its build bound to sign-off. Reached: 15.39 ps (bucket1200-e)
+   * - Partition static drop
+     - 0.62%
+     - at most 0.8% of the 1% limit, with the spares' leakage. Reached: 0.58% (bucket1200-e)
+   * - Top static drop
+     - 1.93%
+     - under 2% with the spares; if it is not, the M7 straps over the partitions are set closer, as planned for the grade. Not measured: no spared top was routed
+   * - Top mean ``core_clk`` arrival at SS
+     - 418.4 ps
+     - at most 390 ps (Clock insertion at the top, below). Not reached: no spared top was routed (Status of the spared top, below)
+   * - SLVT share
+     - 4.0% at the top
+     - under 32% at each level, unchanged
+   * - Utilization at placement
+     - partition rows 71%, top strip 52% of the core with macros
+     - at most 2 points more from the spares
+
+The partition is laid out again from release 1.0's netlist, which met 833 ps with some 100 ps to spare, so that its cell area and the outline of the RTL freeze stay as they are. Its pins come out where release 1.0 had them, since the floorplan script and netlist are the same. The top keeps release 1.0's outline and pins as before. A partition laid out again must keep its ``sw_*`` outputs fast, since the top's side of the sweep bus takes about 600 ps (Budgets at 833 ps). Its sign-off keeps the 400 ps output budget, and flat timing of both levels checks the combined paths.
+
+Clock insertion at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top.
+
+Status of the spared top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spared partition is signed off (bucket1200-e). The spared top is not: seven layouts (runs, Spare cells in the 1.2 GHz grade) left 6 to 22 router markers at the west edge of the first spill bank, where the timing-driven placement against the re-laid partition's views puts some 25% more cells, and three times the hold buffers, than release 2.0's top. Its drop, SLVT share, arrival at sign-off and the own checks are therefore not measured, ECO 2's edit was not made, and both items stand in ``signoff/pending``. The grade's hand-off stays release 2.0's.
+
+ECO 2
+-----
+
+ECO 2 adds ``CTRL.sweep_hold`` (Interface, Sweep hold) to the 1.2 GHz grade as a metal-only change on the spared top. The RTL and bench changes are patches in ``eco2/``, applied after ECO 1's to a copy of ``rtl/`` and ``tb/`` in ``build/hagg_eco2/src``. The patched top is synthesized whole at 833 ps, and that netlist is the reference of the equivalence checks (``files.synth``). The partition is unchanged.
+
+Cone
+~~~~
+
+In the RTL the bit is a flop in ``hagg_csr``, loaded from ``request_wdata[2]`` on a write of ``CTRL`` and cleared by the core reset, read back at ``CTRL[2]``, and ANDed into the watermark and interval triggers of ``hagg_sweep``. At the gates the same function is::
+
+   hold_next       = rst_n & (write_hit_ctrl ? request_wdata[2] : sweep_hold)
+   holding_d[2]    = old_d[2] | (request_addr == 0x00 & sweep_hold)
+   over_watermark' = over_watermark & !sweep_hold     (each of the four, at its functional loads)
+   interval_due'   = interval_due & !sweep_hold       (at its functional load)
+
+Masking the five trigger registers at their loads equals gating the two triggers: when the bit is 1 neither trigger fires, the flush trigger alone decides, and the watermark victim choice is then unused. When it is 0 nothing changes. The scan links of those registers keep the unmasked outputs.
+
+Every signal that the cone reads is found in the routed netlist by its function over register outputs and ports (``scripts/eco2_map.py``), since synthesis and repair renamed every gate and net: ``write_hit_ctrl`` in the fan-in of ``u_csr.enable``, the core reset in that of ``u_csr.acknowledge``, and the ``CTRL`` address decode in the read mux, as one net or as two whose AND it is. The copy behind buffers nearest to the new gate whose wires stay on M1 to M4 is taken. A register named twice (a clone) or a signal with no such net stops the script, and the fallback is then a decode built from more spares, with the bounds below set again.
+
+No register of ``hagg_sweep`` loads the watermark victim without a start, and a start with the bit at 1 comes from the flush trigger, whose victim is the lowest nonzero partition, so the masked trigger registers give every register the next state that the gated triggers of the RTL give. The equivalence checks prove it register by register. The spare flop keeps its name, ``spare_cNN_flop_0``, since the frozen set compares the base's cells by name and place, and the checks match it to ``u_csr.sweep_hold`` by its function. ``CTRL`` has no clock gate: ``enable`` and ``sweep_hold`` are plain loaded flops, so the spare's mux term is the RTL's.
+
+Spares taken
+~~~~~~~~~~~~
+
+Each gate takes the nearest free spare of its kind within 60 um. A kind that no cluster in reach offers is built from spares that are there: an OR2 from a NOR2 and an inverter, an AND2 from a NAND2 and an inverter, an inverter from a NAND2 with its inputs joined. The scan flops give only an inverted output, so the cone maps as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - ``sweep_hold`` register
+     - the spare flop nearest ``u_csr.enable``
+   * - Its next value
+     - an inverter on ``write_hit_ctrl``, an OAI22 as the mux from the inverted data and register outputs, an AND2 with the reset
+   * - ``sweep_hold`` for the masks
+     - an inverter on the flop's inverted output, beside the sweep control's registers
+   * - Five trigger masks
+     - an OR2 each, of the register's inverted output and ``sweep_hold``
+   * - Read back
+     - an inverter or NAND2 on the address decode, a NOR2 with the flop's inverted output, an OR2 into ``holding[2]``
+
+That is 12 gates and the flop, from the clusters nearest ``hagg_csr`` and ``hagg_sweep``, and no cell is added, moved or resized. The spare flop keeps its clock leaf, its scan link and its scan enable, so its chain and the clock tree are as the base has them. Its D leaves the tie for the reset term.
+
+Timing
+~~~~~~
+
+The new paths are short. The write path starts at the register handshake, whose ``execute`` term comes from a synchronizer and has most of a cycle. The trigger masks add an OR2 and some 20 um of wire to paths from the five trigger registers into the sweep decision, which the plan registers once more so that it is a few gates deep (Sweep, bypass and flush), and the read-back adds two gates before the holding register, which is loaded only on a read. Each path is read on the edited layout at SS and FF, the setup and hold repair margins of the top stand (10 and 4 ps), and the ECO has no repair of its own, since it may add no cell.
+
+Layers and routing
+~~~~~~~~~~~~~~~~~~
+
+The ECO routes on M2 to M4, so it changes M1 (the via landings at the pins), V1, M2, V2, M3, V3 and M4, and leaves V4 and M5 to M9 with their vias as the base has them. Only the nets whose pins change lose their wires: the new nets, the nets that gain or lose a load, and the tie nets of the spares taken. A net that had wires above M4 would lose them when routed again, so the mapping script takes only copies and spares whose nets stay on M1 to M4, and stops before any route if a net that must change reaches higher. Every other routed net is held for the route as a special net (the method of ECO 1's routing), so the router moves none of them. Unlike ECO 1, the clock tree's nets are held too: a held clock wire keeps only the layer's own spacing from the few new wires, and no clock wire above M4 may move. Nets at router markers are routed again for up to three rounds, and each such net counts in ``nets_rerouted`` and in the frozen layers like any other. ``scripts/changed_layers.py`` compares the base's and the ECO's DEF layer by layer, and the hand-off manifest names the masks that it finds changed.
+
+Frozen set and targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hagg_eco2.toml`` includes the grade top's locked limits and power feed. Its frozen set starts from the spared top's routed DEF and keeps ``base_layers`` (every cell, fill included, the same in the same place), ``pins``, ``pin_order`` and ``outline``, and the layers V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9. Before the first ECO run the targets are set from the cone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 60
+     - 13 new nets, about 12 nets that gain or lose a pin (five trigger outputs, the write, data, reset and decode nets, the flop's output and the holding register's input), and the tie nets of the three or four clusters taken, with half again for nets at router markers
+
+Spares and ties are dont_touch in the base. The edit clears that on each cell and tie net only while it reconnects the pin, and sets it again. ``scripts/spare_report.py`` judges the base levels, whose spares are all free. On the ECO top 13 of the 720 are taken, which leaves the share at some 1.7% and one cluster without its flop, and the report is not run there.
+
+The bench adds ``+test=sweep_hold``, one run of the sign-off bench, which checks every row of Interface, Sweep hold but one: no check looks at the cycle boundary where a trigger decided in the cycle before a write of 1 takes effect still starts its sweep, so that row rests on the RTL and the equivalence checks alone. The bench may have 12 runs, so the ECO's list leaves out the first of the two ``+test=resets`` runs (seed 7); the second (seed 8, random reset values) stays. The fault ``tests/faults/eco2_interval_unheld.patch`` lets the interval trigger through the hold and fails that test. Timing, IR drop, DRC and every other limit are the grade top's, and the own checks run on the ECO top as on the grade's. DRC is sampled, 168 of the top's 840 windows a draw, so the ECO top gets the default draw and seeds 2 to 7, and the record names which windows that hold a changed net were drawn.
+
+A reviewer who had no part in them read Spare cells and ECO 2 before the first ECO run, and its faults are rows S1 to S4 and X1 to X10 of Design review.

@@ -199,3 +199,83 @@ row 0 at the bottom (``.`` for none)::
        2 5133255543355546543767713653567576756674477554326.21121.
        1 2.52246442633511524462644655314442653211253555756343....
        0 .11.3454143551.3525353454463221.211.1...56546666336611..
+
+DRC draws of the spared partition
+---------------------------------
+
+Release 2.1's partition (``hagg_bucket_1200``, run bucket1200-e, the same 90 windows) was drawn
+anew on its own GDS::
+
+   build/hagg_bucket_1200/final/hagg_bucket.gds
+   sha256 33e7a8585112b8075c35985ef3bbfd5ea6ef868dbf65eeef8314b6ac84f8861f
+
+Seed 1 is the default draw of the recorded sign-off run, and seeds 2 to 43 were run with
+``--only drc``, three at a time at ``-j 2`` beside layout runs, so their times are long. Seeds 44
+to 46 were stopped unfinished once 95% was passed, and are not counted. Every counted draw passed
+with no judged marker, and together they cover 88 of the 90 windows (97.8%). Windows (3,5) and
+(7,7), both over SRAMs, were never drawn (``scripts/drc_coverage.py``).
+
+.. table:: DRC draws of hagg_bucket_1200 (seconds of the drc check)
+
+   ====  =======  ==============  =============  =======
+   Seed  Windows  Judged markers  Stock markers  Seconds
+   ====  =======  ==============  =============  =======
+      1       36               0          16433    904.4
+      2       36               0          16845    634.9
+      3       36               0          16898    631.0
+      4       36               0          16736    624.5
+      5       36               0          16941    648.4
+      6       36               0          16586    638.2
+      7       36               0          16960    662.5
+      8       36               0          16498    659.4
+      9       36               0          16185    643.7
+     10       36               0          17230    700.0
+     11       36               0          17401    678.7
+     12       36               0          17255    663.9
+     13       36               0          16626    643.5
+     14       36               0          17227    671.0
+     15       36               0          17083    656.6
+     16       36               0          16352    647.8
+     17       36               0          15998    669.8
+     18       36               0          17002    696.9
+     19       36               0          16939    668.2
+     20       36               0          16239    627.9
+     21       36               0          16556    634.5
+     22       36               0          17466    655.2
+     23       36               0          17398    768.9
+     24       36               0          17326    745.2
+     25       36               0          16890    734.0
+     26       36               0          16574    645.0
+     27       36               0          15647    556.9
+     28       36               0          15872    547.2
+     29       36               0          16104    629.6
+     30       36               0          16999    670.3
+     31       36               0          16809    659.8
+     32       36               0          16966    641.0
+     33       36               0          16733    642.6
+     34       36               0          16867    633.9
+     35       36               0          16998    654.5
+     36       36               0          16488    658.4
+     37       36               0          16592    654.4
+     38       36               0          16789    648.2
+     39       36               0          16258    635.9
+     40       36               0          15932    627.4
+     41       36               0          17314    779.1
+     42       36               0          17011    760.1
+     43       36               0          17156    728.9
+   ====  =======  ==============  =============  =======
+
+::
+
+   windows covered by how many draws (row 0 at the bottom, '.' none, A = 10)
+         0         
+         0123456789
+       8 2AW113#1L3
+       7 3H#443#.O2
+       6 4CW225#6T2
+       5 3DZ.14#BQ1
+       4 1F#24A#5KZ
+       3 4F#486#3K#
+       2 3J#427#8E#
+       1 2C#433#8M#
+       0 N###NO#W##

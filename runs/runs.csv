@@ -50,3 +50,12 @@ top1200-02,hagg_1200,final,30.2,0,5.8,0,0,82735,2f3d474,eco stage puts a buffer 
 top1200-03,hagg_1200,final,11.5,0,5.8,0,0,82735,e21055c,eco hold repair with 20 ps more margin at core_clk inputs (8 hold buffers); SIGNOFF PASS recorded; setup 22.0 ps hold 5.8 ps; flat 18.6 ps and 4.8 ps; IR 1.93%; every own check passed
 bucket1200-c,hagg_bucket_1200,signoff,97.7,0,4.7,0,0,8661,e21055c,re-recorded with --record alongside top1200-03; the same figures as bucket1200-b
 release-2.0,all,signoff,22.0,0,4.4,0,0,82735,b468d88,clean checkout: make signoff PASS for all five configurations with every own check on the three tops and the hand-off of both grades (2 h 55 min on a shared machine); GDS equal to the recorded runs; --release PASS for all five
+bucket1200-d,hagg_bucket_1200,final,39.1,0,8.3,0,0,8661,c25e2d8,working tree: 16 spare clusters with a sampler that skipped the middle pin channel; spare report failed at 31.6 um from a cluster
+bucket1200-e,hagg_bucket_1200,signoff,76.6,0,6.9,0,0,8661,c25e2d8,18 clusters (324 spares; 3.24% of logic cells; farthest row 15.0 um); skew bound 15 ps; SIGNOFF PASS recorded; port skew 15.4 ps; drop 0.58%; DRC draws 97.8% of windows
+top1200-04,hagg_1200,route,-33.3,-33.3,7.7,0,20,82735,c25e2d8,working tree: 40 spare clusters and skew bound 40 ps; latest register 401.9 ps after the tree; 2685 tracks over 115% at global route; route restarted 70 times at 19 to 70 markers near the first spill bank; stopped
+top1200-05,hagg_1200,route,-3.3,-3.3,7.7,0,331,82735,c25e2d8,working tree: global-route adjustments of 0.3 on M2-M6 at x 436-462 um; still 139% there; first start at 331 markers after 12 passes; stopped
+top1200-06,hagg_1200,route,,,,0,149,82735,c25e2d8,working tree: top1200-04's global route with clusters c06 and c33 removed; first start at 149 markers after 14 passes in the same windows; stopped
+top1200-07,hagg_1200,route,-43.8,-43.8,8.9,0,6,82735,c25e2d8,working tree: skew bound 30 ps (latest register 440.3 ps); route 20 markers then 9 and 6 in mend rounds; ended by the one-hour step time-out
+top1200-08,hagg_1200,groute,-36.4,-66.1,9.0,0,,82735,c25e2d8,working tree: SRAM clocks fed two levels above their leaf; 5167 hold buffers; 21115 tracks over 115% after repair; stopped
+top1200-09,hagg_1200,groute,-20.1,-30.9,8.5,0,,82735,c25e2d8,working tree: placement density held to 30% at x 425-462 um; 23753 tracks over 115% after repair; stopped
+top1200-10,hagg_1200,route,-33.3,-33.3,7.7,0,22,82735,05e2309,working tree: top1200-04 with six mend rounds: 18 then 13 then 22 markers after three rounds; stopped

@@ -134,4 +134,33 @@ banks, and their scan links take hold buffers there.
 
 top1200-10
    top1200-04's settings with six mend rounds instead of three, and a step time-out of 2.5 hours,
-   since each mend round took 11 to 13 minutes.
+   since each mend round took 11 to 16 minutes. It repeated top1200-04 to the end of the first
+   route (18 markers after 30 minutes), and the mend rounds then gave 13 and 22 markers::
+
+      route: 18 router markers
+      route: round 1, 31 nets routed again
+      route: 13 router markers
+      route: round 2, 18 nets routed again
+      route: 22 router markers
+
+   It was stopped in its third round, since the rounds were not converging.
+
+Where the top stands
+--------------------
+
+Seven layouts of the spared top, each with a change drawn from the reports of the one before,
+left between 6 and 22 markers at the same place, and none reached sign-off. The best was
+top1200-07 (skew bound 30 ps) with 6 markers after two mend rounds, which also builds the
+slower tree (latest register at 440.3 ps after the tree, against 401.9 ps at a bound of 40 ps). The grade's top with spares is therefore not signed off,
+and the item stands in ``signoff/pending`` (``spared_top_1200``). The cause that the runs point
+to is the placement near the first spill bank, and the next layout would fix it there rather
+than in routing: keep ``u_merge`` and ``u_output`` to the placement that release 2.0's top had
+(a region for each), or give the spill banks' write data a register stage beside each pair of
+banks, which is an RTL change and would need a grade patch. Neither was run.
+
+ECO 2's mapping (``scripts/eco2_map.py``) was run on the globally routed netlist of top1200-04,
+whose spares are placed as in every top run above. It found ``write_hit_ctrl``, the core reset
+and a two-net ``CTRL`` decode by function, and took 13 spares from three clusters, 0.6 to 19.9 um
+from where each gate is needed, with 12 new nets and 18 existing ones to route. Its wiring levels
+could not be read there, since that database has no detailed routes. The metal-only edit itself
+was not run.
