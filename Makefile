@@ -403,7 +403,7 @@ $(G_LATENCY): $(BUILD)/checks/insert_latency_1200.stamp
 	python3 scripts/insert_latency.py --rtl $(G_TOP)/src/rtl --work $(BUILD)/checks/insert_latency_1200 --result $@
 
 grade: $(G_BUCKET)/final/hagg_bucket.gds $(call views_of,hagg_bucket_1200) $(MODES:%=$(G_BUCKET)/final/hagg_bucket_%.sdc) \
-  $(G_BUCKET)/final/hagg_bucket.png $(G_TOP)/final/hagg.gds $(call views_of,hagg_1200) $(MODES:%=$(G_TOP)/final/hagg_%.sdc) \
+  $(G_BUCKET)/final/hagg_bucket.png $(G_BUCKET)/final/spares.png $(G_TOP)/final/hagg.gds $(call views_of,hagg_1200) $(MODES:%=$(G_TOP)/final/hagg_%.sdc) \
   $(G_TOP)/final/hagg.png $(G_TOP)/final/spares.png
 
 # sign-off of both grade configurations and the own checks on what they signed off, the spare
@@ -531,12 +531,14 @@ top_of_hagg_eco2 := hagg
 # pictures of the spares: every cluster of the grade's top, and the ECO's region with the spares
 # that it took in a second colour
 # spare_picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) further environment
-spare_picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(G_BUCKET_LEF))" PICTURE_DEF=$(1) PICTURE=$(2) \
+spare_picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(G_BUCKET_LEF))" PICTURE_DEF=$(1) PICTURE=$(abspath $(2)) \
   PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="M7 M8 M9 V7 V8" $(4) QT_QPA_PLATFORM=offscreen \
   timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/lib/spare_picture.tcl > $(2:.png=.log) 2>&1 \
   || { tail -20 $(2:.png=.log); exit 1; }
 $(G_TOP)/final/spares.png: $(G_TOP)/final.odb flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
 	@$(call spare_picture,$(G_TOP)/final/hagg.def,$@,0.2)
+$(G_BUCKET)/final/spares.png: $(G_BUCKET)/final.odb flow/lib/spare_picture.tcl
+	@$(call spare_picture,$(G_BUCKET)/final/hagg_bucket.def,$@,0.05)
 ECO2_PICTURE_AREA := 150 0 330 50
 $(ECO2)/final/region.png: $(ECO2)/final.odb $(ECO2)/patch.tcl flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
 	@$(call spare_picture,$(ECO2)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO2)/patch.tcl PICTURE_AREA="$(ECO2_PICTURE_AREA)")

@@ -58,6 +58,13 @@ bucket1200-e
    The outline and pins are release 1.0's, and equivalence, LVS and the partition's DRC draw passed
    with the spares in place.
 
+   The layout of bucket1200-e (``hagg_bucket_1200.png``, drawn by ``flow/lib/picture.tcl``) and
+   the same layout with its 360 spare and tie cells in green (``hagg_bucket_1200_spares.png``,
+   drawn by ``flow/lib/spare_picture.tcl``, M7 and above hidden) are beside this file; the
+   sign-off excerpt of the recorded run is ``signoff/hagg_bucket_1200.txt``.
+
+   .. image:: hagg_bucket_1200_spares.png
+
 Top
 ---
 

@@ -38,6 +38,10 @@ puts "picture: $spares spare cells picked out, [dict size $taken] of them taken"
 set options [list -display_option {Instances/Physical/* false}]
 if {[info exists ::env(PICTURE_AREA)]} {
   lappend options -area $::env(PICTURE_AREA)
+} else {
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 }
 foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
