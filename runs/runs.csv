@@ -59,3 +59,5 @@ top1200-07,hagg_1200,route,-43.8,-43.8,8.9,0,6,82735,c25e2d8,working tree: skew 
 top1200-08,hagg_1200,groute,-36.4,-66.1,9.0,0,,82735,c25e2d8,working tree: SRAM clocks fed two levels above their leaf; 5167 hold buffers; 21115 tracks over 115% after repair; stopped
 top1200-09,hagg_1200,groute,-20.1,-30.9,8.5,0,,82735,c25e2d8,working tree: placement density held to 30% at x 425-462 um; 23753 tracks over 115% after repair; stopped
 top1200-10,hagg_1200,route,-33.3,-33.3,7.7,0,22,82735,05e2309,working tree: top1200-04 with six mend rounds: 18 then 13 then 22 markers after three rounds; stopped
+top1200-11,hagg_1200,eco,6.5,0,7.3,0,0,82735,fc23573,working tree: release 2.0's top netlist on the spared flow (timing-driven placement; 40 clusters; skew bound 40 ps); u_merge and u_output west of the first spill bank; 3717 tracks over 115%; route 0 markers in 4.6 min; not kept (netlist timed against a partition view no longer handed off)
+top1200-12,hagg_1200,eco,20.6,0,7.1,0,0,82735,fc23573,working tree: the flow's netlist placed by wire length (place_timing_driven 0); 4797 hold buffers; 2681 tracks over 115%; route 0 markers in 5.5 min; 37344 cells; 7.5% SLVT; the make run gave the same final DEF

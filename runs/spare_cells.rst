@@ -68,7 +68,7 @@ bucket1200-e
 Top
 ---
 
-Every top run below has the same synthesis, floorplan and placement (40 clusters, farthest row
+Every top run from top1200-04 to -10 has the same synthesis, floorplan and placement (40 clusters, farthest row
 sample 19.6 um from a centre at placement). None closed its detailed route in the time given.
 All of them stall at one place, the west edge of the first spill bank (x = 440 to 460 um), mostly
 on M6 over the bank, where every wire from the strip to the spill banks' pins and the output
@@ -152,18 +152,112 @@ top1200-10
 
    It was stopped in its third round, since the rounds were not converging.
 
+Placement study
+---------------
+
+Global placement alone takes some 20 seconds here, so its cause was looked for there: the
+grade's floorplan placed with the flow's options, and the cells of ``u_merge`` and ``u_output``
+counted east of x = 440 um, the west edge of the first spill bank (scripts in a scratch folder,
+not kept). The netlists differ because synthesis times the top against the partition's view: the
+spared partition's ``core_clk`` clock-to-output is 31 ps later, and synthesis made a netlist of
+21,825 cells against release 2.0's 21,868.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Partition view in placement
+     - Placement
+     - ``u_merge`` east of 440 um
+     - ``u_output`` east of 440 um
+   * - spared top's
+     - spared partition's
+     - timing driven (the flow's)
+     - 301
+     - 269
+   * - spared top's
+     - release 2.0's partition's
+     - timing driven
+     - 272
+     - 296
+   * - release 2.0's top's
+     - release 2.0's partition's
+     - timing driven
+     - 15
+     - 2
+   * - spared top's
+     - spared partition's
+     - timing driven, registers not spread
+     - 301
+     - 269
+   * - spared top's
+     - spared partition's
+     - timing driven, ports timed against the tree to come
+     - 379
+     - 117
+   * - spared top's
+     - spared partition's
+     - by wire length
+     - 79
+     - 117
+
+The view in placement is not the cause (first two rows), nor the placer's spreading of registers
+over late paths (fourth row). It is the netlist under timing-driven placement: its weights pull
+``u_merge``'s receive registers (276 of the cells east of the bank) and ``u_output``'s skid and
+output registers toward the spill banks and under the first one. Placed by wire length, the
+spared netlist keeps them west of the bank, as release 2.0's did.
+
+top1200-11
+   Release 2.0's top netlist on the spared flow (timing-driven placement, 40 clusters, skew bound
+   40 ps), to see whether the placement of release 2.0 routes with spares. Global route read
+   3,717 tracks over 115% (release 2.0's top1200-03: 6,859), and detailed routing ended with no
+   marker after 4.6 minutes. After the timing repair of the routed layout: setup +6.5 ps, hold
+   +7.3 ps. Not kept: its netlist is synthesized against a view of a partition that the grade no
+   longer hands off.
+
+top1200-12
+   The flow's own netlist placed by wire length (``place_timing_driven 0`` in the grade's top
+   setup), with 40 clusters and a skew bound of 40 ps. Hold repair after the tree added 4,797
+   buffers (5,726 in top1200-04). Global route read 2,681 tracks over 115%, and detailed routing
+   ended with no marker after 5.5 minutes. After the timing repair of the routed layout: setup
+   +20.6 ps, hold +7.1 ps, 37,344 cells, 7.5% SLVT. This is the grade's top: the make run of the
+   flow gave the same final DEF (sha256 c28390c7e9d8…).
+
+Counted at global route over x = 430 to 444.5 um as above, but only core cells (the first table
+counted every instance there, so its cell column is not comparable):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cells
+     - Hold buffers
+     - ``u_merge`` cells
+     - ``u_output`` cells
+   * - top1200-03 (release 2.0)
+     - 1,298
+     - 268
+     - 124
+     - 129
+   * - top1200-11
+     - 1,340
+     - 202
+     - 141
+     - 150
+   * - top1200-12
+     - 1,286
+     - 230
+     - 160
+     - 137
+
 Where the top stands
 --------------------
 
-Seven layouts of the spared top, each with a change drawn from the reports of the one before,
-left between 6 and 22 markers at the same place, and none reached sign-off. The best was
-top1200-07 (skew bound 30 ps) with 6 markers after two mend rounds, which also builds the
-slower tree (latest register at 440.3 ps after the tree, against 401.9 ps at a bound of 40 ps). The grade's top with spares is therefore not signed off,
-and the item stands in ``signoff/pending`` (``spared_top_1200``). The cause that the runs point
-to is the placement near the first spill bank, and the next layout would fix it there rather
-than in routing: keep ``u_merge`` and ``u_output`` to the placement that release 2.0's top had
-(a region for each), or give the spill banks' write data a register stage beside each pair of
-banks, which is an RTL change and would need a grade patch. Neither was run.
+Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left between 6
+and 22 markers at the west edge of the first spill bank. The placement study found the cause in
+the placement of ``u_merge`` and ``u_output``, and both layouts that keep them west of the bank
+routed clean at the first attempt. The grade's top is top1200-12, placed by wire length; its
+sign-off is in ``signoff.csv`` and ``signoff/hagg_1200.txt``.
 
 ECO 2's mapping (``scripts/eco2_map.py``) was run on the globally routed netlist of top1200-04,
 whose spares are placed as in every top run above. It found ``write_hit_ctrl``, the core reset

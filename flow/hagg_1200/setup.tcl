@@ -13,6 +13,13 @@ set pin_start_def build/hagg/final/hagg.def
 # mean arrival, inside sign-off's 41.65 ps (5% of the period).
 set clock_skew_limit 40
 
+# placement by wire length alone: synthesized against the spared partition's view, the netlist
+# led timing-driven placement to pull u_merge's receive registers and u_output's skid and output
+# registers under the first spill bank, whose corner the router could not close (runs top1200-04
+# to -10); placed by wire length they stay west of the bank, as in release 2.0's top, and repair
+# after the tree meets timing (Plan, Spare cells)
+set place_timing_driven 0
+
 # spare cells: 40 clusters of 18, every row within 25 um of one (Plan, Spare cells)
 set spare_clusters 40
 set spare_distance 25.0

@@ -4,7 +4,12 @@ source flow/lib/checks.tcl
 load_stage floorplan SS
 read_flow_constraints
 
-global_placement -timing_driven -density $place_density {*}$place_options
+# timing-driven unless the block's setup turns it off
+if {![info exists place_timing_driven]} {
+  set place_timing_driven 1
+}
+set timing_options [expr {$place_timing_driven ? {-timing_driven} : {}}]
+global_placement {*}$timing_options -density $place_density {*}$place_options
 
 # spare cells, in the flows that keep them
 if {[info exists spare_clusters]} {
