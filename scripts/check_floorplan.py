@@ -15,6 +15,10 @@ PROJECT = Path(__file__).resolve().parent.parent
 UTILIZATION = 0.53
 SETTING_TOLERANCE = 0.005
 PLACED_TOLERANCE = 0.005
+# spare and tie cells, placed after global placement, may add this much utilization (Plan, Spare
+# cells); the placed figure counts the logic without them
+SPARE_BUDGET = 0.02
+SPARE = re.compile(r"spare_c\d+_[a-z0-9]+_\d+")
 PIN_CHANNEL = 8.0
 PIN_CHANNEL_TOLERANCE = 1.0
 TOP_CHANNEL = 12.0
@@ -86,6 +90,8 @@ def check_utilization(report, layout, masters, settings):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
+    spares = 0
     for component in layout["components"]:
         kind = masters[component["master"]]["class"]
         box = component_box(component, masters)
@@ -94,11 +100,18 @@ def check_utilization(report, layout, masters, settings):
             if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
                 macro_area += (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])
         elif kind.startswith("CORE") and kind != "CORE SPACER":
-            cell_area += (box[2] - box[0]) * (box[3] - box[1])
+            if SPARE.fullmatch(component["name"]):
+                spare_area += (box[2] - box[0]) * (box[3] - box[1])
+                spares += 1
+            else:
+                cell_area += (box[2] - box[0]) * (box[3] - box[1])
     figure = cell_area / (core_area - macro_area)
     report.add("utilization placed", abs(figure - UTILIZATION) <= PLACED_TOLERANCE,
                f"{figure:.3f} ({cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 of core "
-               f"less macros) against {UTILIZATION:.2f} +- {PLACED_TOLERANCE}")
+               f"less macros, spares aside) against {UTILIZATION:.2f} +- {PLACED_TOLERANCE}")
+    added = spare_area / (core_area - macro_area)
+    report.add("spare utilization", added <= SPARE_BUDGET,
+               f"{added:.3f} from {spares} spare and tie cells ({spare_area:.0f} um2), at most {SPARE_BUDGET}")
 
 
 def check_keepouts(report, layout, masters, settings):

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
 from layout_files import read_def
 
 CASES = ("macro_rotated", "pin_moved", "cell_in_halo", "partition_moved", "long_chain", "chain_on_synchronizer",
-         "layers_too_high", "utilization_setting", "utilization_placed")
+         "layers_too_high", "utilization_setting", "utilization_placed", "spares_over_budget")
 
 
 def units(text):
@@ -70,19 +70,31 @@ def partition_moved(text):
     return edit_statement(text, "u_bucket3", move)
 
 
-def cells_added(text):
-    """Each 40th standard cell placed a second time: about 2.5% more cell area, 1.3 points of utilization."""
+def copies_added(text, step, rename):
+    """Each step-th standard cell placed a second time, named by rename(name, index)."""
     head = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     end = text.index("END COMPONENTS", head.end())
     statements = re.findall(r"^\s*- \S+ \S+ [^;]*(?:PLACED|FIXED)[^;]*;", text[head.end():end], re.M)
     cells = [statement for statement in statements
              if not re.search(r" (fake\S+|hagg_bucket|TAPCELL\S*|FILLER\S*|DECAP\S*) ", statement)]
     copies = []
-    for index, statement in enumerate(cells[::40]):
-        copies.append(re.sub(r"- (\S+)", lambda found: f"- {found.group(1)}_copy{index}", statement.strip(), count=1))
+    for index, statement in enumerate(cells[::step]):
+        copies.append(re.sub(r"- (\S+)", lambda found: f"- {rename(found.group(1), index)}", statement.strip(),
+                             count=1))
     count = int(head.group(1)) + len(copies)
     return (text[:head.start()] + f"COMPONENTS {count} ;" + text[head.end():end] + "\n".join(copies) + "\n"
             + text[end:])
+
+
+def cells_added(text):
+    """Each 40th standard cell placed a second time: about 2.5% more cell area, 1.3 points of utilization."""
+    return copies_added(text, 40, lambda name, index: f"{name}_copy{index}")
+
+
+def spares_added(text):
+    """Each 12th standard cell placed a second time under a spare's name: some 8% more cell area,
+    four points of utilization from spares."""
+    return copies_added(text, 12, lambda name, index: f"spare_c99_copy_{index}")
 
 
 def edit_first_chain(text, column, value):
@@ -120,6 +132,8 @@ def main():
             sys.exit("make_case: no signal_layers setting")
     elif case == "utilization_placed":
         text = cells_added(text)
+    elif case == "spares_over_budget":
+        text = spares_added(text)
     elif case == "utilization_setting":
         text, count = re.subn(r"^set utilization .*$", "set utilization 0.60", text, flags=re.M)
         if count != 1:

@@ -22,6 +22,7 @@ CASES = [
     ("layers_too_high", "settings", "routing layers", ("hagg_bucket", "hagg")),
     ("utilization_setting", "settings", "utilization setting", ("hagg_bucket",)),
     ("utilization_placed", "def", "utilization placed", ("hagg_bucket",)),
+    ("spares_over_budget", "def", "spare utilization", ("hagg_bucket",)),
 ]
 
 
