@@ -859,7 +859,9 @@ The new paths are short. The write path starts at the register handshake, whose 
 Layers and routing
 ~~~~~~~~~~~~~~~~~~
 
-The ECO routes on M2 to M4, so it changes M1 (the via landings at the pins), V1, M2, V2, M3, V3 and M4, and leaves V4 and M5 to M9 with their vias as the base has them. Only the nets whose pins change lose their wires: the new nets, the nets that gain or lose a load, and the tie nets of the spares taken. A net that had wires above M4 would lose them when routed again, so the mapping script takes only copies and spares whose nets stay on M1 to M4, and stops before any route if a net that must change reaches higher. Every other routed net is held for the route as a special net (the method of ECO 1's routing), so the router moves none of them. Unlike ECO 1, the clock tree's nets are held too: a held clock wire keeps only the layer's own spacing from the few new wires, and no clock wire above M4 may move. Nets at router markers are routed again for up to three rounds, and each such net counts in ``nets_rerouted`` and in the frozen layers like any other. ``scripts/changed_layers.py`` compares the base's and the ECO's DEF layer by layer, and the hand-off manifest names the masks that it finds changed.
+The ECO routes on M2 to M4, so it changes M1 (the via landings at the pins), V1, M2, V2, M3, V3 and M4, and leaves V4 and M5 to M9 with their vias as the base has them. A net that loses a pin (a trigger output whose loads move to its mask, the tie nets of the spares taken) would keep a wire to that pin, so it loses its wires and is routed again whole on M2 to M4; the mapping script therefore stops before any route if such a net reaches above M4. A net that only gains pins (the write, data, reset and decode nets, the flop's output) keeps its wires, and the router adds its new branches on M2 to M4. The global router gives up the wires of every net whose pins changed, so the edit keeps the wires of those nets aside while it routes and gives them back before the detailed route. The router may still patch the vias of a net that gains a branch, so for each signal the mapping takes the nearest copy on M1 to M4 where there is one, and a net above M4 only where no copy stays below. Every other routed net is held for the route as a special net (the method of ECO 1's routing), so the router moves none of them. Unlike ECO 1, the clock tree's nets are held too: a held clock wire keeps only the layer's own spacing from the few new wires, and no clock wire above M4 may move. Nets at router markers are routed again whole for up to three rounds, and each such net counts in ``nets_rerouted`` and in the frozen layers like any other. ``scripts/changed_layers.py`` compares the base's and the ECO's DEF layer by layer, and the hand-off manifest names the masks that it finds changed.
+
+On the spared top (top1200-12) the decode of ``write_hit_ctrl`` has one net, routed up to M5, and no copy, so it gains its branch with its wires kept. The first edit runs showed both rules above at work: routed again whole, that net and the core reset net changed M5 to M7; with their wires kept aside from the global router, the reset net (then a copy up to M7) still got one new M5 patch at an old via; with the reset taken from a copy on M1 to M4, the edit changed M1 to M4 and V1 to V3 alone (runs, ECO 2 on the spared top).
 
 Frozen set and targets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,6 @@ top1200-09,hagg_1200,groute,-20.1,-30.9,8.5,0,,82735,c25e2d8,working tree: place
 top1200-10,hagg_1200,route,-33.3,-33.3,7.7,0,22,82735,05e2309,working tree: top1200-04 with six mend rounds: 18 then 13 then 22 markers after three rounds; stopped
 top1200-11,hagg_1200,eco,6.5,0,7.3,0,0,82735,fc23573,working tree: release 2.0's top netlist on the spared flow (timing-driven placement; 40 clusters; skew bound 40 ps); u_merge and u_output west of the first spill bank; 3717 tracks over 115%; route 0 markers in 4.6 min; not kept (netlist timed against a partition view no longer handed off)
 top1200-12,hagg_1200,eco,20.6,0,7.1,0,0,82735,fc23573,working tree: the flow's netlist placed by wire length (place_timing_driven 0); 4797 hold buffers; 2681 tracks over 115%; route 0 markers in 5.5 min; 37344 cells; 7.5% SLVT; the make run gave the same final DEF
+eco2-01,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: mapping stopped on _26273_ (write_hit_ctrl decode; up to M5; no copy); with nets that only gain pins kept: route 0 markers but M5-M7 changed on two nets re-routed by the global router
+eco2-02,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: wires of the six nets that only gain pins kept aside from the global router; 0 markers; one new M5 patch on the reset copy net4737 (up to M7)
+eco2-03,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: mapping prefers copies on M1-M4 (reset net4704); 13 spares from c09 c35 c16; 30 nets touched; 0 markers; M1-M4 and V1-V3 changed only

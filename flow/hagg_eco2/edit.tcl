@@ -1,5 +1,6 @@
-# ECO 2's edit: spare cells connected by the generated patch, and only the nets whose pins
-# changed routed again, on the lower layers, with every other wire held
+# ECO 2's edit: spare cells connected by the generated patch. Nets that lose a pin are routed
+# again whole on the lower layers; nets that only gain pins keep their wires and the router adds
+# their branches there; every other wire is held.
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/hagg_eco1/held_route.tcl
@@ -18,6 +19,7 @@ foreach inst [$block getInsts] {
 
 # the patch's own commands
 set touched [dict create]
+set losing [dict create]
 proc eco_net {name} {
   if {[$::block findNet $name] ne "NULL"} {
     error "eco: net $name exists already"
@@ -42,6 +44,7 @@ proc eco_connect {inst_name pin net_name} {
     set old_kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     dict set ::touched [$old getName] 1
+    dict set ::losing [$old getName] 1
     $iterm disconnect
     $old setDoNotTouch $old_kept
   }
@@ -53,18 +56,38 @@ proc eco_connect {inst_name pin net_name} {
 global_route -start_incremental
 source $patch_file
 
-# a spare whose output is taken leaves no input on a tie net that it no longer needs
-set touched_nets {}
+# A net that lost a pin, a spare's tie net among them, would keep a wire to that pin: it is
+# routed again whole. A net that only gained pins keeps its wire, and stays out of the hold.
+set gaining [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  lappend touched_nets $net
+  if {[dict exists $losing $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    dict set gaining $name 1
+  }
+}
+puts "eco: [dict size $touched] nets touched, [dict size $losing] routed again whole, [dict size $gaining] keep their wires and gain branches"
+# The global router gives up the wires of every net whose pins changed: those that only gained
+# pins are kept aside while it routes and get their own wires back.
+set kept_wires {}
+foreach name [dict keys $gaining] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  $wire detach
+  lappend kept_wires [list $net $wire]
+}
+set_routing_layers -signal $eco_signal_layers
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
+foreach pair $kept_wires {
+  lassign $pair net wire
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $wire attach $net
 }
-puts "eco: [llength $touched_nets] nets routed again"
-set_routing_layers -signal $eco_signal_layers
-global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
 
 # the cells are the base's, in their places
 foreach inst [$block getInsts] {
@@ -83,8 +106,17 @@ set report $build/reports/eco_drc.rpt
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   # The clock tree's nets are held too: the few new wires keep the layers' own spacing from
   # them, and no clock wire above M4 may move.
-  set held [hold_routed_nets 1]
-  puts "eco: round $round, [llength $held] nets held"
+  set held {}
+  set branched {}
+  foreach pair [hold_routed_nets 1] {
+    if {[dict exists $gaining [[lindex $pair 0] getName]]} {
+      lappend branched $pair
+    } else {
+      lappend held $pair
+    }
+  }
+  restore_held $branched
+  puts "eco: round $round, [llength $held] nets held, [llength $branched] routed with their wires"
   detailed_route -output_drc $report -verbose 1 {*}[tool_options detailed_route]
   restore_held $held
   if {![check_router_markers eco]} {

@@ -1,0 +1,49 @@
+ECO 2 on the spared top
+=======================
+
+ECO 2 (Plan, ECO 2) adds ``CTRL.sweep_hold`` to the spared top of the 1.2 GHz grade, top1200-12,
+in metal alone. Each run below maps the change onto the base's spares with
+``scripts/eco2_map.py``, edits and routes it with ``flow/hagg_eco2/edit.tcl``, and compares the
+base's and the ECO's DEF layer by layer with ``scripts/changed_layers.py``. The rows are in
+``runs.csv``.
+
+eco2-01
+   The mapping of the plan's first version took only copies whose nets stay on M1 to M4, and
+   stopped on this base::
+
+      eco2_map: no copy of _26273_ lies on M1 to M4 alone
+
+   ``_26273_`` is the decode of ``write_hit_ctrl``, an AND3 routed up to M5 with no buffered
+   copy. Since a net that only gains a load need not be routed again, the mapping now stops only
+   on nets that lose a pin, and the edit keeps the wires of nets that only gain pins. The edit
+   then routed with no marker, but the comparison found M5 to M7 changed on two nets: the
+   global router gives up the wires of every net whose pins changed, so ``_26273_`` and the core
+   reset net were routed again whole.
+
+eco2-02
+   The edit keeps those wires aside while the global router runs and gives them back before
+   the detailed route; six nets were routed with their wires and no marker was left. The
+   comparison still found one new M5 shape, a patch of 24 x 13 nm at an old via of the reset
+   net ``net4737``, a copy routed up to M7.
+
+eco2-03
+   The mapping takes the nearest copy on M1 to M4 where there is one (the reset from
+   ``net4704``, up to M4), and a net above M4 only where no copy stays below (``_26273_`` up to
+   M5, and the CTRL decode's ``_14968_`` up to M6). 13 spares from clusters c09, c35 and c16,
+   0.3 to 21.4 um from where each gate is needed; 12 new nets, 12 existing nets that lose a pin
+   (every one on M1 to M4) and 6 that only gain one; 30 nets touched. The route left no marker,
+   timing after the edit read setup +20.6 ps and hold +7.1 ps, as on the base, and the
+   comparison::
+
+      M1     changed             30                    51             64
+      V1     changed             30                    51             64
+      M2     changed             30                   293            436
+      V2     changed             29                   114            200
+      M3     changed             29                   215            584
+      V3     changed             24                     9            169
+      M4     changed             24                    15            259
+      V4     same                 0                     0              0
+      M5 to M9 and V5 to V9 same
+      changed_layers: M1 V1 M2 V2 M3 V3 M4
+
+   This is ECO 2's layout; its sign-off is in ``signoff.csv`` and ``signoff/hagg_eco2.txt``.
