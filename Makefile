@@ -643,7 +643,9 @@ handoff: gds views pictures eco1 grade eco2 $(HANDOFF)/manifest.txt $(HANDOFF_12
 # sign-off's figures and so comes after them. A top's run needs its partition's report, and runs
 # of independent configurations may go side by side (make -j), each at SIGNOFF_JOBS threads.
 SIGNOFF_JOBS := 4
-signoff_run = mkdir -p $(BUILD)/signoff; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/$(1).log
+# SIGNOFF_FLAGS adds options to every run, such as --record or --release
+SIGNOFF_FLAGS ?=
+signoff_run = mkdir -p $(BUILD)/signoff; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$(1).log
 
 .PHONY: signoff signoff-bucket signoff-top signoff-eco1 signoff-bucket-1200 signoff-grade signoff-eco2
 signoff: signoff-top signoff-eco1 signoff-grade signoff-eco2

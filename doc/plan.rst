@@ -805,7 +805,7 @@ Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, agai
 Status of the spared top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spared partition is signed off (bucket1200-e). The spared top is not: seven layouts (runs, Spare cells in the 1.2 GHz grade) left 6 to 22 router markers at the west edge of the first spill bank, where the timing-driven placement against the re-laid partition's views puts some 25% more cells, and three times the hold buffers, than release 2.0's top. Its drop, SLVT share, arrival at sign-off and the own checks are therefore not measured, ECO 2's edit was not made, and both items stand in ``signoff/pending``. The grade's hand-off stays release 2.0's.
+The spared partition is signed off (bucket1200-e). Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left 6 to 22 router markers at the west edge of the first spill bank. A placement study (runs, Spare cells in the 1.2 GHz grade) found the cause in the netlist under timing-driven placement: synthesized against the spared partition's view, whose clock-to-output is 31 ps later, it came out with 43 fewer cells, and the placer's timing weights pulled ``u_merge``'s receive registers and ``u_output``'s registers under the first bank; neither the view in placement nor the spreading of registers was the cause. Placed by wire length alone (``place_timing_driven 0`` in the grade top's setup) the same netlist keeps them west of the bank, routes with no marker and meets timing after the repairs of the tree and global route stages (top1200-12), and that is the grade's top.
 
 ECO 2
 -----

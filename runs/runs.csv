@@ -64,3 +64,4 @@ top1200-12,hagg_1200,eco,20.6,0,7.1,0,0,82735,fc23573,working tree: the flow's n
 eco2-01,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: mapping stopped on _26273_ (write_hit_ctrl decode; up to M5; no copy); with nets that only gain pins kept: route 0 markers but M5-M7 changed on two nets re-routed by the global router
 eco2-02,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: wires of the six nets that only gain pins kept aside from the global router; 0 markers; one new M5 patch on the reset copy net4737 (up to M7)
 eco2-03,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: mapping prefers copies on M1-M4 (reset net4704); 13 spares from c09 c35 c16; 30 nets touched; 0 markers; M1-M4 and V1-V3 changed only
+top1200-13,hagg_1200,final,8.6,0,4.4,0,0,82735,472ed11,working tree: top1200-12 with M5 straps at 2.16 um in the top's grid after its sign-off read VSS drop 2.0856% (limit 2) at the SRAM clock buffers beside the fourth spill bank; route 0 markers; drop now VDD 1.93% and VSS 1.67% at the middle of u_bucket1 (sign-off power and ir checks)

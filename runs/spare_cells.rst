@@ -220,8 +220,29 @@ top1200-12
    setup), with 40 clusters and a skew bound of 40 ps. Hold repair after the tree added 4,797
    buffers (5,726 in top1200-04). Global route read 2,681 tracks over 115%, and detailed routing
    ended with no marker after 5.5 minutes. After the timing repair of the routed layout: setup
-   +20.6 ps, hold +7.1 ps, 37,344 cells, 7.5% SLVT. This is the grade's top: the make run of the
-   flow gave the same final DEF (sha256 c28390c7e9d8…).
+   +20.6 ps, hold +7.1 ps, 37,344 cells, 7.5% SLVT. The make run of the flow gave the same final
+   DEF (sha256 c28390c7e9d8…).
+
+top1200-13
+   top1200-12's sign-off (run on ECO 2's top, eco2-03, which shares its grid and cells) failed one
+   check::
+
+      fail drop/VSS: 2.0856 % (at most 2), 14.6 mV at sram_clock_113164 (484.434, 47.52)
+
+   The worst points were the ends of the rails beside the spill banks' clock pins, in the 8 um
+   channels between banks, where the two BUFx12 that drive a bank's two clock pins share a VSS
+   rail some 3.7 um from the nearest M5 strap (next worst: 529.6 um, beside the last bank).
+   The grade's top grid now has its M5 straps at 2.16 um instead of 4.32 (``flow/hagg_1200/grid.tcl``),
+   so that no row point lies more than 1.1 um from a strap. Global route read setup -10.8 ps,
+   detailed routing ended with no marker, and after repair the flow read setup +8.6 ps and hold
+   +4.4 ps. Sign-off's power and drop checks alone (``--only power,ir``) then read::
+
+      drop/VDD 1.9316 % (at most 2), 13.5 mV at u_bucket1 (160.92, 95.004)
+      drop/VSS 1.6721 % (at most 2), 11.7 mV at u_bucket1 (160.92, 94.62)
+
+   The worst point is again the middle of a partition, as on release 2.0's top (1.93%), so the
+   drop keeps the 0.07 points of margin that release 2.0 had; the plan's fallback, closer M7
+   straps over the partitions, was not run. This is the grade's top.
 
 Counted at global route over x = 430 to 444.5 um as above, but only core cells (the first table
 counted every instance there, so its cell column is not comparable):
@@ -256,8 +277,8 @@ Where the top stands
 Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left between 6
 and 22 markers at the west edge of the first spill bank. The placement study found the cause in
 the placement of ``u_merge`` and ``u_output``, and both layouts that keep them west of the bank
-routed clean at the first attempt. The grade's top is top1200-12, placed by wire length; its
-sign-off is in ``signoff.csv`` and ``signoff/hagg_1200.txt``.
+routed clean at the first attempt. The grade's top is top1200-13, placed by wire length with the
+closer M5 straps of its grid; its sign-off is in ``signoff.csv`` and ``signoff/hagg_1200.txt``.
 
 ECO 2's mapping (``scripts/eco2_map.py``) was run on the globally routed netlist of top1200-04,
 whose spares are placed as in every top run above. It found ``write_hit_ctrl``, the core reset
