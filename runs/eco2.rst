@@ -1,8 +1,8 @@
 ECO 2 on the spared top
 =======================
 
-ECO 2 (Plan, ECO 2) adds ``CTRL.sweep_hold`` to the spared top of the 1.2 GHz grade, top1200-12,
-in metal alone. Each run below maps the change onto the base's spares with
+ECO 2 (Plan, ECO 2) adds ``CTRL.sweep_hold`` to the spared top of the 1.2 GHz grade in metal
+alone: eco2-01 to -03 on top1200-12, eco2-04 on top1200-13, the grade's top. Each run below maps the change onto the base's spares with
 ``scripts/eco2_map.py``, edits and routes it with ``flow/hagg_eco2/edit.tcl``, and compares the
 base's and the ECO's DEF layer by layer with ``scripts/changed_layers.py``. The rows are in
 ``runs.csv``.
@@ -44,6 +44,51 @@ eco2-03
       M4     changed             24                    15            259
       V4     same                 0                     0              0
       M5 to M9 and V5 to V9 same
+      changed_layers: M1 V1 M2 V2 M3 V3 M4
+
+   Its sign-off run failed the drop check (VSS 2.0856% against 2%, beside the spill banks), a
+   matter of the base's grid (runs, Spare cells in the 1.2 GHz grade, top1200-13), and was stopped
+   there; the checks still to come were not run.
+
+eco2-04
+   The same scripts on top1200-13. The mapping took the same 13 spares of clusters c09, c35 and
+   c16, 0.3 to 21.2 um from where each gate is needed, with the reset from ``net3161``; this time
+   every net that gains a pin, ``_26273_`` included, stays on M1 to M4. 30 nets touched, no
+   marker, and the flow read setup +8.6 ps and hold +4.4 ps, as on the base::
+
+      M1     changed             30                    63             72
+      V1     changed             30                    63             72
+      M2     changed             30                   265            381
+      V2     changed             30                    86            157
+      M3     changed             30                   180            559
+      V3     changed             22                    12            191
+      M4     changed             22                    18            290
+      V4 to V9 and M5 to M9 same
+      changed_layers: M1 V1 M2 V2 M3 V3 M4
+
+   Its sign-off run failed the electrical check and was stopped after its gate-level simulation::
+
+      fail slew/func/SS: 1 pins over; worst spare_c16_nand2_1/A 0.3201 ns (at most 0.32)
+
+   The CTRL decode had been taken as the pair ``_14968_`` and ``_15393_``, the first pair found,
+   and ``_14968_`` is driven at (61.9, 43.7) um by an AND4x2, so its new branch to the NAND2 at
+   (231.7, 14.0) um ran some 172 um.
+
+eco2-05
+   The mapping now takes, of every pair whose AND is the decode, the one whose copies lie nearest
+   the holding register, and for every signal it prefers a copy on M1 to M4 only within 120 um of
+   the new gate (``BRANCH_REACH``), else the nearest copy of all. The decode became ``net5061``
+   (a buffered copy of ``_14968_`` 5 um from the register, routed up to M7) and ``_15393_``, the
+   reset ``net3161`` (up to M4). The same 13 spares, 30 nets touched, no marker, setup +8.6 ps and
+   hold +4.4 ps in the flow, and the comparison again found M1 to M4 and V1 to V3 changed alone::
+
+      M1     changed             30                    61             70
+      V1     changed             30                    61             70
+      M2     changed             30                   261            368
+      V2     changed             30                    85            151
+      M3     changed             30                   180            482
+      V3     changed             22                    12            145
+      M4     changed             22                    18            220
       changed_layers: M1 V1 M2 V2 M3 V3 M4
 
    This is ECO 2's layout; its sign-off is in ``signoff.csv`` and ``signoff/hagg_eco2.txt``.

@@ -224,8 +224,8 @@ top1200-12
    DEF (sha256 c28390c7e9d8…).
 
 top1200-13
-   top1200-12's sign-off (run on ECO 2's top, eco2-03, which shares its grid and cells) failed one
-   check::
+   The sign-off run of ECO 2's top on top1200-12 (eco2-03, the same grid and cells) failed the
+   drop check, and was stopped there::
 
       fail drop/VSS: 2.0856 % (at most 2), 14.6 mV at sram_clock_113164 (484.434, 47.52)
 

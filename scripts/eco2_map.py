@@ -323,10 +323,11 @@ def find_by_function(design, anchor_nets, leaves_wanted, target, label, depth=10
     return found
 
 
-def nearest_copy(design, nets, point):
-    """the nearest copy whose wires stay on M1 to M4, else the nearest of all: a net that only
-    gains a load keeps its wires and the edit adds a branch on M2 to M4, but the router may
-    still patch the net's other vias, which a net on the lower layers keeps below M5"""
+def copy_choice(design, nets, point, reach):
+    """(distance, copy): the nearest copy whose wires stay on M1 to M4 if one lies within reach,
+    else the nearest of all. A net that only gains a load keeps its wires and the edit adds a
+    branch on M2 to M4, but the router may patch the net's other vias, which a net on the lower
+    layers keeps below M5; a long branch, on the other hand, slows the net."""
     best = {}
     for net in nets:
         for copy in design.copies(net):
@@ -334,15 +335,24 @@ def nearest_copy(design, nets, point):
             if place is None:
                 continue
             distance = math.dist(place, point)
-            for key in ("any", "low") if design.levels.get(copy, 0) <= LOW_METAL else ("any",):
+            keys = ("any", "low") if design.levels.get(copy, 0) <= LOW_METAL and distance <= reach else ("any",)
+            for key in keys:
                 if key not in best or distance < best[key][0]:
                     best[key] = (distance, copy)
     if not best:
         sys.exit(f"eco2_map: no placed copy of {nets[0]}")
-    return best.get("low", best["any"])[1]
+    return best.get("low", best["any"])
+
+
+def nearest_copy(design, nets, point, reach):
+    return copy_choice(design, nets, point, reach)[1]
 
 
 LOW_METAL = 4
+# the longest branch for which a copy on M1 to M4 is preferred to a nearer one above, twice the
+# reach of a spare: on top1200-13 a 172 um branch of the CTRL decode broke the slew limit by
+# 0.1 ps at its new load (eco2-04)
+BRANCH_REACH = 120.0
 
 
 def main():
@@ -413,10 +423,19 @@ def main():
                 except KeyError:
                     pass
         target = ctrl_select(tables, mask)
+        # of every pair whose AND is the decode, the one whose copies lie nearest the holding
+        # register, on M1 to M4 where they can
+        read_point = places[register_net(design, r"u_csr\.holding\[2\]\$\S*")[0]]
+        best_pair = None
         for first, second in itertools.combinations(sorted(partial), 2):
             if partial[first] & partial[second] == target:
-                select_pair = (first, second)
-                break
+                choices = [copy_choice(design, [net], read_point, BRANCH_REACH) for net in (first, second)]
+                high = sum(design.levels.get(copy, 0) > LOW_METAL for _, copy in choices)
+                cost = (high, sum(distance for distance, _ in choices))
+                if best_pair is None or cost < best_pair[0]:
+                    best_pair = (cost, tuple(copy for _, copy in choices))
+        if best_pair is not None:
+            select_pair = best_pair[1]
         if select_pair is None:
             sys.exit("eco2_map: no net or pair of nets decodes CTRL for the read mux")
 
@@ -508,8 +527,8 @@ def main():
     hold_qn = instances[flop][1].get("QN")
     if not hold_qn:
         sys.exit(f"eco2_map: {flop} has no QN net")
-    write_net = nearest_copy(design, write_hits, flop_point)
-    reset_net = nearest_copy(design, resets, flop_point)
+    write_net = nearest_copy(design, write_hits, flop_point, BRANCH_REACH)
+    reset_net = nearest_copy(design, resets, flop_point, BRANCH_REACH)
     report.append(f"  write_hit_ctrl {write_net}, core reset {reset_net}, request_wdata[2] inverted {wdata2_qn}")
 
     # next = rst_n & (write_hit_ctrl ? request_wdata[2] : sweep_hold), from inverted outputs:
@@ -548,7 +567,7 @@ def main():
     read_point = places[holding2]
     select_n = new_net("select_n")
     if selects:
-        select_net = nearest_copy(design, selects, read_point)
+        select_net = nearest_copy(design, selects, read_point, BRANCH_REACH)
         gate("inv", [select_net], select_n, read_point, "CTRL select inverted")
         report.append(f"  CTRL select {select_net}")
     else:
