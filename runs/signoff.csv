@@ -20,19 +20,19 @@ hagg_1200,bench_sweep_tuples_per_kcycle,1699
 hagg_1200,bench_uniform_tuples_per_kcycle,1747
 hagg_1200,bench_workload_end_ns,11896
 hagg_1200,bench_workload_start_ns,1900
-hagg_1200,cell_area_um2,6198.64
+hagg_1200,cell_area_um2,6237.22
 hagg_1200,core_area_um2,26926.3
 hagg_1200,die_area_um2,82735.1
 hagg_1200,excepted_endpoints,472
 hagg_1200,exceptions,13
-hagg_1200,hold_slack_ns,0.005775
+hagg_1200,hold_slack_ns,0.000997
 hagg_1200,max_delays_ns,8.833
 hagg_1200,period_ns,0.833
-hagg_1200,power_mw,383.61
-hagg_1200,setup_slack_ns,0.022035
-hagg_1200,synth_cells,23407
-hagg_1200,timed_endpoints,39475
-hagg_1200,wire_length_um,804111
+hagg_1200,power_mw,384.065
+hagg_1200,setup_slack_ns,0.020607
+hagg_1200,synth_cells,23364
+hagg_1200,timed_endpoints,39555
+hagg_1200,wire_length_um,727619
 hagg_bucket,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket,bench_workload_end_ns,13467
@@ -82,3 +82,20 @@ hagg_eco1,setup_slack_ns,0.03039
 hagg_eco1,synth_cells,23293
 hagg_eco1,timed_endpoints,39477
 hagg_eco1,wire_length_um,754650
+hagg_eco2,bench_sweep_tuples_per_kcycle,1699
+hagg_eco2,bench_uniform_tuples_per_kcycle,1747
+hagg_eco2,bench_workload_end_ns,11896
+hagg_eco2,bench_workload_start_ns,1900
+hagg_eco2,cell_area_um2,6237.22
+hagg_eco2,core_area_um2,26926.3
+hagg_eco2,die_area_um2,82735.1
+hagg_eco2,excepted_endpoints,476
+hagg_eco2,exceptions,13
+hagg_eco2,hold_slack_ns,0.000997
+hagg_eco2,max_delays_ns,8.833
+hagg_eco2,period_ns,0.833
+hagg_eco2,power_mw,384.067
+hagg_eco2,setup_slack_ns,0.020596
+hagg_eco2,synth_cells,23428
+hagg_eco2,timed_endpoints,39557
+hagg_eco2,wire_length_um,728124
