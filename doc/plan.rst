@@ -762,10 +762,10 @@ Cluster centres are chosen on samples of the rows, 2 um apart along every eighth
      - the 48 um strip, 554 um long, and the strips between the spill banks
      - 40
      - 720
-     - at least 1.5% (1.84% of 39,224 at global route, top1200-04)
+     - at least 1.5% (1.91% of 37,684 on the routed top1200-13)
      - 25 um
 
-The partition's rows are mostly narrow channels, so it needs more clusters for its area than the top, and its share is higher. On the routed partition (bucket1200-e) the farthest row point lies 15.0 um from a cluster, at the top of the middle pin channel, and on the top at global route (top1200-04) 20.7 um. ``scripts/spare_report.py`` measures share, distance and mix on each level's routed DEF: it samples the rows every micron and takes the distance from each sample to the nearest cluster centre. It runs in ``make signoff`` and fails a level whose share is below 1.5%, whose farthest row point lies beyond the bound, or whose clusters lack a kind. The tests in ``tests/test_spare_report.py`` show it failing on a missing cluster, too few spares, a cluster without its NAND2 and an unreadable file.
+The partition's rows are mostly narrow channels, so it needs more clusters for its area than the top, and its share is higher. On the routed partition (bucket1200-e) the farthest row point lies 15.0 um from a cluster, at the top of the middle pin channel, and on the routed top (top1200-13) 20.7 um. ``scripts/spare_report.py`` measures share, distance and mix on each level's routed DEF: it samples the rows every micron and takes the distance from each sample to the nearest cluster centre. It runs in ``make signoff`` and fails a level whose share is below 1.5%, whose farthest row point lies beyond the bound, or whose clusters lack a kind. The tests in ``tests/test_spare_report.py`` show it failing on a missing cluster, too few spares, a cluster without its NAND2 and an unreadable file.
 
 Budgets of the re-layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,10 +784,10 @@ Budgets of the re-layout
      - at most 0.8% of the 1% limit, with the spares' leakage. Reached: 0.58% (bucket1200-e)
    * - Top static drop
      - 1.93%
-     - under 2% with the spares; if it is not, the M7 straps over the partitions are set closer, as planned for the grade. Not measured: no spared top was routed
+     - under 2% with the spares; if it is not, the M7 straps over the partitions are set closer, as planned for the grade. Reached: 1.93% on VDD at the middle of ``u_bucket1`` (top1200-13), after the M5 straps of the top were set at half the pitch to clear 2.09% at the spill banks' clock buffers (top1200-12); the margin stays 0.07 points, and the closer M7 straps were not tried
    * - Top mean ``core_clk`` arrival at SS
      - 418.4 ps
-     - at most 390 ps (Clock insertion at the top, below). Not reached: no spared top was routed (Status of the spared top, below)
+     - at most 390 ps (Clock insertion at the top, below). Not reached: 396.7 ps at sign-off (top1200-13), 6.7 ps over, against release 2.0's 418.4 ps; listed in ``signoff/pending``
    * - SLVT share
      - 4.0% at the top
      - under 32% at each level, unchanged
@@ -800,7 +800,7 @@ The partition is laid out again from release 1.0's netlist, which met 833 ps wit
 Clock insertion at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top.
+Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top. At sign-off the spared top (top1200-13, placed by wire length) reads a mean of 396.7 ps at SS, with its port registers within 23.7 ps of it: the cause above is removed (21.7 ps earlier than release 2.0), but the target is missed by 6.7 ps. What holds the remaining 6.7 ps was not analysed, and no second attempt was made.
 
 Status of the spared top
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,4 +91,16 @@ eco2-05
       M4     changed             22                    18            220
       changed_layers: M1 V1 M2 V2 M3 V3 M4
 
-   This is ECO 2's layout; its sign-off is in ``signoff.csv`` and ``signoff/hagg_eco2.txt``.
+   This is ECO 2's layout. Its sign-off, recorded with ``--record`` (``make signoff-eco2
+   SIGNOFF_FLAGS=--record``), gave::
+
+      frozen       14 of 14 items passed (base_layers, pins, pin_order, outline, layers V4 to M9)
+      cells_added 0 (at most 0)
+      nets_rerouted 30 (at most 60)
+      setup/func/SS 0.020596 ns; hold/func/FF 0.000997 ns; setup/shift/SS 0.15244 ns into u_csr.holding[2]
+      SIGNOFF PASS hagg_eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+   and every own check passed: SLVT 5.4%, scan shift through 32 chains (the taken spare flop
+   on its chain), the four-state check, flat timing with the partition, the drop at every
+   partition pin, and insert latency (5 cycles). The sign-off excerpt is ``signoff/hagg_eco2.txt``
+   and the picture of the ECO's region, taken spares in a second colour, ``hagg_eco2_region.png``.

@@ -385,3 +385,15 @@ the SRAMs have typical views only, so timing through them, power and IR drop are
 DRC deck ran on samples of windows, the three draws of the top together covering about 29% of its
 windows. LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. Seven mutants survive the bench, each with its reason (Plan, Verification, Mutants).
+
+Release 2.1, not cut
+====================
+
+Release 2.1 would hand off the 1.2 GHz grade with spare cells in both levels and ECO 2's top
+(runs, Spare cells in the 1.2 GHz grade; runs, ECO 2 on the spared top). Its layouts were signed
+off and recorded one configuration at a time in the working build: ``hagg_bucket_1200``
+(bucket1200-e), ``hagg_1200`` (top1200-13) and ``hagg_eco2`` (eco2-05), each with SIGNOFF PASS and
+every own check. The release run, ``make -j4 signoff RUN=release-2.1 SIGNOFF_FLAGS=--release``
+from a clean checkout with an empty build folder (``SIGNOFF_FLAGS`` passes ``--release`` to every
+sign-off run), has not been made, so there is no release 2.1 commit, hand-off or manifest yet
+(``signoff/pending``, ``release_2_1``).

@@ -67,3 +67,5 @@ eco2-03,hagg_eco2,eco,20.6,0,7.1,0,0,82735,1ac5fdf,working tree: mapping prefers
 top1200-13,hagg_1200,final,8.6,0,4.4,0,0,82735,472ed11,working tree: top1200-12 with M5 straps at 2.16 um in the top's grid after its sign-off read VSS drop 2.0856% (limit 2) at the SRAM clock buffers beside the fourth spill bank; route 0 markers; drop now VDD 1.93% and VSS 1.67% at the middle of u_bucket1 (sign-off power and ir checks)
 eco2-04,hagg_eco2,final,8.6,0,4.4,0,0,82735,277a0f4,sign-off failed slew 0.3201 ns at spare_c16_nand2_1/A; 13 spares from c09 c35 c16 (0.3 to 21.2 um); 30 nets touched; 0 markers; M1-M4 and V1-V3 changed only; on top1200-13
 eco2-05,hagg_eco2,final,8.6,0,4.4,0,0,82735,277a0f4,working tree: eco2-04's sign-off failed slew at spare_c16_nand2_1/A (0.3201 ns against 0.32; 172 um branch of _14968_); mapping now picks the decode pair nearest the holding register and prefers copies on M1-M4 only within 120 um; decode net5061 and _15393_; reset net3161; 30 nets; 0 markers; M1-M4 and V1-V3 changed only
+top1200-13,hagg_1200,signoff,20.6,0,1.0,0,0,82735,277a0f4,SIGNOFF PASS recorded (--record); port skew 23.7 ps; mean core_clk arrival 396.7 ps at SS (plan target 390); drop VDD 1.93%; flat +31.2/+1.0 ps; SLVT 5.4%; spares 1.91% and 20.73 um; every own check passed
+eco2-05,hagg_eco2,signoff,20.6,0,1.0,0,0,82735,6227feb,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; every own check passed

@@ -244,6 +244,29 @@ top1200-13
    drop keeps the 0.07 points of margin that release 2.0 had; the plan's fallback, closer M7
    straps over the partitions, was not run. This is the grade's top.
 
+   Its sign-off, recorded with ``--record`` (``make signoff-grade SIGNOFF_FLAGS=--record``),
+   gave::
+
+      port_skew/func/SS/core_clk 0.023682 ns (at most 0.04165), u_output.out_valid[1]$_DFFE_PP_/CLK at 0.4204, mean 0.3967
+      setup/func/SS 0.020607 ns, out_ready to u_output.g_lane[1].u_skid_gate.u_icg/ENA
+      hold/func/FF 0.000997 ns, reg_wdata[21] to u_reg_port.request_wdata[21]$_DFF_P_/D
+      SIGNOFF PASS hagg_1200: 31 passed; not applicable: antenna, rebuilt, record
+
+   and every own check of ``make signoff-grade`` passed: floorplan and scan targets (16 chains,
+   9,162 flops), SLVT 5.4%, spares (720 in 40 clusters, 1.91% of 37,684 logic cells, farthest
+   row point 20.73 um from a cluster), scan shift through 32 chains, the four-state check, flat
+   timing with the partition (setup +31.2 ps at SS, hold +1.0 ps at FF), the drop at every
+   partition pin (worst 1.51% with the partition's own), insert latency (5 cycles) and the count
+   overflow run. The mean ``core_clk`` arrival of 396.7 ps misses the plan's 390 ps by 6.7 ps.
+   Hold at FF has 1.0 ps, on the input ``reg_wdata[21]``.
+
+The floorplan check now counts the spares apart (``scripts/check_floorplan.py``); its fault cases
+(``tests/cases/bad_floorplan/run_cases.py``) were run on the spared partition's placed DEF, and
+every one failed its own row, the new one included::
+
+   pass  spares_over_budget: spare utilization fails (0.059 from 1004 spare and tie cells (147 um2), at most 0.02)
+   9 passed, 0 failed
+
 Counted at global route over x = 430 to 444.5 um as above, but only core cells (the first table
 counted every instance there, so its cell column is not comparable):
 
