@@ -206,7 +206,7 @@ Each fault below was found by working a concrete case through the plan before de
      - Spare cells: a partition laid out again could push an ``sw_*`` flop away from its pin, which the partition's 400 ps output budget lets through while the top's side takes about 600 ps.
      - moderate
      - No change to the budget. Flat timing of both levels checks the combined sweep bus paths at 833 ps.
-     - Not run: flat timing needs a routed spared top, which no layout reached (``signoff/pending``)
+     - Flat timing of top1200-13 with bucket1200-e at 833 ps: setup +31.2 ps at SS, hold +1.0 ps at FF (passed)
    * - S3
      - Spare cells: a 15 ps build bound plus up to 25 ps from routing gives 40 ps, not the stated 30 ps target.
      - moderate
@@ -216,32 +216,32 @@ Each fault below was found by working a concrete case through the plan before de
      - Spare cells: the 390 ps arrival target named no means, and the top's share and spare flops per chain used release 1.0's counts.
      - minor
      - Plan, Clock insertion at the top gives the cause (the skew bound) and the means (a bound of 40 ps). Share and chain figures are taken from the grade's own counts.
-     - Clock stage of top1200-04 (latest register 401.9 ps); the top's sign-off was not reached (runs, Spare cells in the 1.2 GHz grade)
+     - Sign-off of top1200-13: mean 396.7 ps at SS, 6.7 ps over the target (``signoff/pending``)
    * - X1
      - ECO 2: a net that gains a load is routed again on M2 to M4 alone, so one that had wires above M4 loses them and changes masks that the ECO keeps.
      - serious
      - The mapping script takes only copies and spares whose nets stay on M1 to M4, and stops before any route if a net that must change reaches higher.
-     - ``scripts/eco2_map.py`` stops on such a net; the frozen layers of ECO 2's sign-off were not reached (``signoff/pending``)
+     - eco2-01 to -05 (runs, ECO 2 on the spared top): the rule became that a net losing a pin must stay on M1 to M4 and a net gaining one keeps its wires; eco2-05's layer comparison and sign-off's frozen layers show V4 to M9 unchanged
    * - X2
      - ECO 2: ECO 1's route leaves the clock tree's nets free, and the router moved two of them in eco1-09; a moved clock wire on M5 or above breaks the frozen layers.
      - moderate
      - ECO 2 holds the clock tree's nets too.
-     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+     - eco2-05: sign-off's frozen layers passed, and no clock wire moved above M4
    * - X3
      - ECO 2: the spare flop keeps a spare's name, which the reference netlist does not have.
      - moderate
      - The spare keeps its name, since the frozen set compares the base's cells by name and place; the equivalence checks match it by function. ``CTRL`` has no clock gate.
-     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+     - Sign-off of eco2-05: equiv and rtl passed with ``spare_c09_flop_0`` as ``u_csr.sweep_hold``
    * - X4
      - ECO 2: masking the trigger registers at every load also changes the watermark victim choice, which a register loaded without a start would see.
      - moderate
      - No register of ``hagg_sweep`` loads the victim without a start, so every next state is the RTL's; the plan states the argument.
-     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+     - Sign-off of eco2-05: equiv passed against the patched RTL's netlist
    * - X5
      - ECO 2: no slack was given for the new paths, and the ECO can add no cell to mend one.
      - moderate
      - The slack of each new path is read on the routed ECO at SS and FF and recorded.
-     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+     - Sign-off of eco2-05: every path met (setup +20.6 ps, hold +1.0 ps, both off the ECO's cone); the new read-back path into ``u_csr.holding[2]`` is the worst shift path at +152.4 ps; one slew miss of eco2-04 on a new branch was mended by the mapping (runs, ECO 2 on the spared top)
    * - X6
      - ECO 2: one fault patch shows only the interval trigger, and the seed-7 resets run is dropped.
      - moderate
@@ -251,12 +251,12 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: one DRC draw checks about a fifth of the windows that hold a changed net.
      - moderate
      - The ECO top gets the default draw and seeds 2 to 7, recorded with the windows that hold a changed net.
-     - Not run: ECO 2's edit waits for a routed spared top (``signoff/pending``)
+     - Not met: the default draw and seed 2 of ECO 2's top ran (26.2% of its windows), seeds 3 to 7 did not; 8 of the 13 taken spares lie in drawn windows, 5 in window (25,3) in none (runs, DRC coverage of the partition and the tops; ``signoff/pending``)
    * - X8
      - ECO 2: the spare report would count taken spares as free, or fail a cluster that lost its flop.
      - moderate
      - The report judges the base levels only; the ECO's taken spares are listed in its patch report.
-     - Spare report of bucket1200-e (passed) and of top1200-04 at global route (passed); ``make signoff`` runs it on both base levels
+     - Spare report of bucket1200-e and of top1200-13, both routed (passed); ``make signoff`` runs it on both base levels
    * - X9
      - ECO 2: a sweep decided in the cycle before the bit takes effect still starts, which Interface did not say.
      - minor
@@ -266,4 +266,4 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: the cone assumes one ``write_hit_ctrl`` net, one or two decode nets and five unique trigger registers; spares and ties are dont_touch.
      - minor
      - The mapping script stops on a clone or a missing net, and the edit clears dont_touch on a cell or tie net only while it reconnects it.
-     - ``scripts/eco2_map.py`` on top1200-04's global route; the edit's handling of dont_touch is untried (``signoff/pending``)
+     - ``scripts/eco2_map.py`` and the edit on top1200-13 (eco2-05): the cone found by function, every spare and tie reconnected, no cell changed

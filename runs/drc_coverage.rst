@@ -279,3 +279,73 @@ with no judged marker, and together they cover 88 of the 90 windows (97.8%). Win
        2 3J#427#8E#
        1 2C#433#8M#
        0 N###NO#W##
+
+
+DRC draws of the spared grade top and of ECO 2's top
+----------------------------------------------------
+
+The spared top (run top1200-13) and ECO 2's top (eco2-05) have the same 840 windows as the
+grade's earlier top. The draws were made on::
+
+   build/hagg_1200/final/hagg.gds
+   sha256 8a49fca64313f2c8e9a013e5c56c2452aef80842f2a0767affea2e676abfdbf4
+   build/hagg_eco2/final/hagg.gds
+   sha256 7141f2a65dd249f1d6a87a9fc022b98385b4e31520ebd6bd095cc744ef23568a
+
+The default draw of each is that of its recorded sign-off run. Further seeds ran with ``--only drc``
+beside the sign-off runs, two or three at a time. Seeds 4 and 6 of the spared top and seed 3 of
+ECO 2's top were stopped unfinished at the end of this work and are not counted; seeds 5 of the
+spared top and 4 to 7 of ECO 2's top were not run. Every counted draw passed with no judged
+marker.
+
+.. table:: DRC draws of the spared top and ECO 2's top (seconds into each run when its drc check passed)
+
+   ===========================  =======  ==============  =============  =======
+   Draw                         Windows  Judged markers  Stock markers  Seconds
+   ===========================  =======  ==============  =============  =======
+   hagg_1200 default                168               0         397447   3643
+   hagg_1200 seed 2                 168               0         391757   4782
+   hagg_1200 seed 3                 168               0         387621   2920
+   hagg_1200 seed 7                 168               0         391368   2925
+   hagg_eco2 default                168               0         397449   3631
+   hagg_eco2 seed 2                 168               0         391759   2974
+   ===========================  =======  ==============  =============  =======
+
+The spared top's four draws cover 280 of the 840 windows (33.3%), 278 of the 700 that touch the
+die, against 95%; ECO 2's two cover 220 (26.2%). The count of draws that covered each window of
+the spared top, row 0 at the bottom (``.`` for none)::
+
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 1..................1.....1.......1.......1              
+      13 .1...11...1.............1.........1.......              
+      12 ......1...................................              
+      11 .................1................1...1...              
+      10 .......1.....1.........1......1..1......1.              
+       9 ..1..1.....1..............1.1.............              
+       8 ..........................1..1............              
+       7 .........1.1......1.......................              
+       6 ..................11.........1............              
+       5 .1.......1...............................2              
+       4 3133131342433444334344444242334332333334443233412132.1..
+       3 441222413313433342.1433141343213.1123234242233113.241.21
+       2 3111123331.333433324314133222141322241442443323.4.11.11.
+       1 13311332.233222.43334132342331332131..323313434242.2.1..
+       0 ....2321.2343..2213231234342221..2.11..144333442.....1..
+
+Of the 13 spares that ECO 2 took, the windows of 8 were drawn on ECO 2's GDS and 5, all in window
+(25,3) of cluster c09, were not::
+
+        250.560     37.530 spare_c09_and2_0: window 25,3 not covered
+        248.562     38.340 spare_c09_flop_0: window 25,3 not covered
+        247.536     37.260 spare_c09_inv_0: window 24,3 covered by 2 of 2 draws
+        248.562     37.260 spare_c09_inv_1: window 25,3 not covered
+        248.562     38.070 spare_c09_oai22_0: window 25,3 not covered
+        247.320     38.070 spare_c09_or2_0: window 24,3 covered by 2 of 2 draws
+        248.562     37.800 spare_c09_or2_1: window 25,3 not covered
+        231.714     14.040 spare_c16_nand2_1: window 23,1 covered by 1 of 2 draws
+        233.334     14.040 spare_c16_nor2_1: window 23,1 covered by 1 of 2 draws
+        231.390     14.040 spare_c16_or2_0: window 23,1 covered by 1 of 2 draws
+        232.578     14.040 spare_c16_or2_1: window 23,1 covered by 1 of 2 draws
+        257.526     14.040 spare_c35_or2_0: window 25,1 covered by 2 of 2 draws
+        258.714     14.040 spare_c35_or2_1: window 26,1 covered by 1 of 2 draws
