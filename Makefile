@@ -474,7 +474,7 @@ ECO2_VIEWS := $(addprefix $(ECO2)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib)
 ECO2_LIB := $(LAYOUT_LIB) flow/hagg_eco2/setup.tcl flow/hagg_1200/setup.tcl flow/hagg/setup.tcl $(hagg_1200_VIEWS)
 
 .PHONY: eco2
-eco2: $(ECO2)/final/hagg.gds $(ECO2_VIEWS) $(MODES:%=$(ECO2)/final/hagg_%.sdc) $(ECO2)/final/hagg.png \
+eco2: $(ECO2)/synth/hagg.v $(ECO2)/final/hagg.gds $(ECO2_VIEWS) $(MODES:%=$(ECO2)/final/hagg_%.sdc) $(ECO2)/final/hagg.png \
   $(ECO2)/final/region.png
 
 # the patched top synthesized whole at 833 ps: the reference of the equivalence checks
