@@ -115,3 +115,13 @@ layout_script = echo "layout: $(1) $(2) $(4)"; mkdir -p $(BUILD)/$(1)/logs; \
     timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) \
     > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
     || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(3).log | tail -20; exit 1; }
+
+# a layout script in a folder of its own, with partition views given apart from the block's own:
+# $(1) block, $(2) script, $(3) folder, $(4) the views' path without .lef or _ss.lib, $(5) further environment
+layout_in = echo "layout: $(1) $(2) in $(3)"; mkdir -p $(3)/logs; \
+  $(5) LAYOUT_HOOKS=tools/hooks.tcl BLOCK=$(1) BLOCK_BUILD=$(3) NETLIST=$(BUILD)/$(1)/synth/$(call top_of,$(1)).v \
+  BLOCK_LEFS="$(abspath $(4).lef)" BLOCK_LIBS_SS="$(abspath $(4)_ss.lib)" BLOCK_LIBS_FF="$(abspath $(4)_ff.lib)" \
+  BLOCK_LIBS_TT="$(abspath $(4)_tt.lib)" \
+    timeout $(STEP_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) \
+    > $(3)/logs/$(notdir $(basename $(2))).log 2>&1 \
+    || { grep -E "ERROR|Error" $(3)/logs/$(notdir $(basename $(2))).log | tail -20; exit 1; }
