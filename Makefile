@@ -758,6 +758,19 @@ ci-place: $(BUCKET)/place.odb $(BUCKET)/reports/modes.ok equivalence-hagg_bucket
 	python3 scripts/check_floorplan.py $(BUCKET)/place.def
 
 # a script of one's own in the layout environment of a block, such as
+# Plan, Clock insertion at the top: the spared top's clock stage again on its own placement, once
+# with the spared partition's views and once with release 1.0's, each in a folder of its own
+TREE_PROBE := $(BUILD)/probes/tree
+.PHONY: tree-probe
+tree-probe: $(G_TOP)/place.odb $(call views_of,hagg_bucket_1200) $(call views_of,hagg_bucket)
+	@rm -rf $(TREE_PROBE) && mkdir -p $(TREE_PROBE)/spared $(TREE_PROBE)/release_1_0
+	@cp $(G_TOP)/place.odb $(TREE_PROBE)/spared/ && cp $(G_TOP)/place.odb $(TREE_PROBE)/release_1_0/
+	@$(call layout_in,hagg_1200,flow/lib/clock.tcl,$(TREE_PROBE)/spared,$(G_BUCKET)/abstract/hagg_bucket)
+	@$(call layout_in,hagg_1200,flow/lib/tree_probe.tcl,$(TREE_PROBE)/spared,$(G_BUCKET)/abstract/hagg_bucket)
+	@$(call layout_in,hagg_1200,flow/lib/clock.tcl,$(TREE_PROBE)/release_1_0,$(BUCKET)/abstract/hagg_bucket)
+	@$(call layout_in,hagg_1200,flow/lib/tree_probe.tcl,$(TREE_PROBE)/release_1_0,$(BUCKET)/abstract/hagg_bucket)
+	@for probe in spared release_1_0; do echo "$$probe partition views:"; cat $(TREE_PROBE)/$$probe/reports/tree_probe.txt; done
+
 # make query-hagg_bucket SCRIPT=check.tcl
 query-%: FORCE
 	@$(call layout,$*,query,QUERY_SCRIPT=$(abspath $(SCRIPT)))

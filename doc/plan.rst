@@ -800,7 +800,7 @@ The partition is laid out again from release 1.0's netlist, which met 833 ps wit
 Clock insertion at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top. At sign-off the spared top (top1200-13, placed by wire length) reads a mean of 396.7 ps at SS, with its port registers within 23.7 ps of it: the cause above is removed (21.7 ps earlier than release 2.0), but the target is missed by 6.7 ps. What holds the remaining 6.7 ps was not analysed, and no second attempt was made.
+Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top. At sign-off the spared top (top1200-13, placed by wire length) reads a mean of 396.7 ps at SS, with its port registers within 23.7 ps of it: the cause above is removed (21.7 ps earlier than release 2.0), but the target is missed by 6.7 ps. The remaining 6.7 ps come from the spared partition. Its tree, bound to 15 ps for its port skew (Budgets of the re-layout), is 31 ps longer inside than release 1.0's (226.7 against 195.8 ps at SS), and the top's tree is balanced against the insertion that the partition's views carry; the target of 390 ps was set from release 1.0's tree and did not allow for that. ``make tree-probe`` runs the spared top's clock stage again on its own placement, once with the spared partition's views and once with release 1.0's (run treeprobe-1): the mean of the top's registers after the clock stage is 393.5 ps with the first and 367.4 ps with the second, so 26.1 ps of the partition's 31 ps reach the top, and with release 1.0's views the same placement builds release 1.0's tree (365.4 ps after its clock stage). The two budgets therefore trade against each other: a looser partition bound gives back port skew margin, and a top tree balanced ahead of the partitions' insides moves the difference into the paths across the partition boundary. No second attempt was made, and the target stays missed (``signoff/pending``).
 
 Status of the spared top
 ~~~~~~~~~~~~~~~~~~~~~~~~

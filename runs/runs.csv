@@ -69,3 +69,4 @@ eco2-04,hagg_eco2,final,8.6,0,4.4,0,0,82735,277a0f4,sign-off failed slew 0.3201 
 eco2-05,hagg_eco2,final,8.6,0,4.4,0,0,82735,277a0f4,working tree: eco2-04's sign-off failed slew at spare_c16_nand2_1/A (0.3201 ns against 0.32; 172 um branch of _14968_); mapping now picks the decode pair nearest the holding register and prefers copies on M1-M4 only within 120 um; decode net5061 and _15393_; reset net3161; 30 nets; 0 markers; M1-M4 and V1-V3 changed only
 top1200-13,hagg_1200,signoff,20.6,0,1.0,0,0,82735,277a0f4,SIGNOFF PASS recorded (--record); port skew 23.7 ps; mean core_clk arrival 396.7 ps at SS (plan target 390); drop VDD 1.93%; flat +31.2/+1.0 ps; SLVT 5.4%; spares 1.91% and 20.73 um; every own check passed
 eco2-05,hagg_eco2,signoff,20.6,0,1.0,0,0,82735,6227feb,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; every own check passed
+treeprobe-1,hagg_1200,clock,-3.4,-3.4,4.0,,,82735,761fe43,"working tree: make tree-probe on top1200-13's placement; clock stage again with the spared partition's views (repeats top1200-13's, same DEF; mean core_clk arrival 393.5 ps at SS) and with release 1.0's views (367.4 ps; wns -6.2 ps, hold 5.3 ps); 26.1 ps of the spared partition's 31 ps longer insertion reach the top's registers"

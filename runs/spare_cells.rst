@@ -260,6 +260,28 @@ top1200-13
    overflow run. The mean ``core_clk`` arrival of 396.7 ps misses the plan's 390 ps by 6.7 ps.
    Hold at FF has 1.0 ps, on the input ``reg_wdata[21]``.
 
+treeprobe-1
+   ``make tree-probe`` on top1200-13's placement: the clock stage (``flow/lib/clock.tcl``, unchanged)
+   run again in ``build/probes/tree``, once with the spared partition's views (bucket1200-e) and
+   once with release 1.0's (bucket-09), and the mean ``core_clk`` arrival of the top's registers
+   read with the slow corner alone (``flow/lib/tree_probe.tcl``). The first repeats top1200-13's
+   clock stage byte for byte (same DEF)::
+
+      spared partition views:
+      mean core_clk arrival at SS of the top's 9090 registers after the clock stage: 393.5 ps
+      u_bucket0/core_clk at SS: 149.8 ps early, 169.3 ps late
+      release_1_0 partition views:
+      mean core_clk arrival at SS of the top's 9090 registers after the clock stage: 367.4 ps
+      u_bucket0/core_clk at SS: 135.8 ps early, 155.2 ps late
+
+   The spared partition is 31 ps longer inside (226.7 against 195.8 ps at SS), and 26.1 ps of it
+   reach the top's registers, since the top's tree is balanced against the partitions' views.
+   With release 1.0's views the placement builds release 1.0's tree (365.4 ps after top-17's
+   clock stage, read the same way). Read in one session with both corners loaded, the same
+   stages give 10 ps later means (403.9 and 376.6 ps), so the probe reads the stage again with
+   SS alone, as sign-off does. The 6.7 ps by which top1200-13 misses 390 ps are thus the price of
+   the partition's port skew margin (Plan, Clock insertion at the top).
+
 The floorplan check now counts the spares apart (``scripts/check_floorplan.py``); its fault cases
 (``tests/cases/bad_floorplan/run_cases.py``) were run on the spared partition's placed DEF, and
 every one failed its own row, the new one included::
