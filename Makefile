@@ -341,12 +341,13 @@ $(ECO1)/final/hagg.png: $(ECO1)/final.odb flow/lib/picture.tcl $(BUCKET_LEF)
 	@$(call picture,$(ECO1)/final/hagg.def,$@,0.2,$(BUCKET_LEF),M7 M8 M9 V7 V8)
 
 # picture of the ECO's region, the new cells picked out
-$(ECO1)/final/region.png: $(ECO1)/final.odb flow/hagg_eco1/picture.tcl
+$(ECO1)/final/region.png: $(ECO1)/final.odb flow/hagg_eco1/picture.tcl $(BUCKET_LEF)
 	@echo "picture: $@"
+	@rm -f $@
 	@BLOCK_LEFS="$(abspath $(BUCKET_LEF))" PICTURE_DEF=$(ECO1)/final/hagg.def START_CELLS=$(ECO1)/start_cells.txt \
 	  PICTURE_AREA="190 0 440 50" PICTURE_RESOLUTION=0.1 PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/hagg_eco1/picture.tcl > $(ECO1)/logs/picture.log 2>&1 \
-	  || { tail -20 $(ECO1)/logs/picture.log; exit 1; }
+	  && test -s $@ || { tail -20 $(ECO1)/logs/picture.log; exit 1; }
 
 $(ECO1)/final/gds.stamp: $(ECO1)/final.odb flow/lib/merge_gds.py $(KIT_STAMP) $(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
@@ -530,18 +531,20 @@ top_of_hagg_eco2 := hagg
 
 # pictures of the spares: every cluster of the grade's top, and the ECO's region with the spares
 # that it took in a second colour
-# spare_picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) further environment
-spare_picture = echo "picture: $(2)"; BLOCK_LEFS="$(abspath $(G_BUCKET_LEF))" PICTURE_DEF=$(1) PICTURE=$(abspath $(2)) \
+# spare_picture: $(1) DEF, $(2) PNG, $(3) microns a pixel, $(4) further environment, $(5) LEF of its
+# hardened blocks
+# The GUI exits with 0 after an error too, so the picture must exist afterwards.
+spare_picture = echo "picture: $(2)"; rm -f $(2); BLOCK_LEFS="$(abspath $(5))" PICTURE_DEF=$(1) PICTURE=$(abspath $(2)) \
   PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="M7 M8 M9 V7 V8" $(4) QT_QPA_PLATFORM=offscreen \
   timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/lib/spare_picture.tcl > $(2:.png=.log) 2>&1 \
-  || { tail -20 $(2:.png=.log); exit 1; }
+  && test -s $(2) || { tail -20 $(2:.png=.log); exit 1; }
 $(G_TOP)/final/spares.png: $(G_TOP)/final.odb flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
-	@$(call spare_picture,$(G_TOP)/final/hagg.def,$@,0.2)
+	@$(call spare_picture,$(G_TOP)/final/hagg.def,$@,0.2,,$(G_BUCKET_LEF))
 $(G_BUCKET)/final/spares.png: $(G_BUCKET)/final.odb flow/lib/spare_picture.tcl
 	@$(call spare_picture,$(G_BUCKET)/final/hagg_bucket.def,$@,0.05)
 ECO2_PICTURE_AREA := 150 0 330 50
 $(ECO2)/final/region.png: $(ECO2)/final.odb $(ECO2)/patch.tcl flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
-	@$(call spare_picture,$(ECO2)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO2)/patch.tcl PICTURE_AREA="$(ECO2_PICTURE_AREA)")
+	@$(call spare_picture,$(ECO2)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO2)/patch.tcl PICTURE_AREA="$(ECO2_PICTURE_AREA)",$(G_BUCKET_LEF))
 $(eval $(call gds_rule,hagg_eco2,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
 ECO2_LATENCY := $(BUILD)/checks/insert_latency_eco2.json
