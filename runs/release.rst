@@ -1,3 +1,101 @@
+Release 2.1
+===========
+
+Release 2.1 is commit fcb8c0b. It hands off two grades with release 1.0's outline, pins and pin
+order. At 1.06 GHz it is release 1.2 unchanged: release 1.0's partition (run bucket-09) and ECO 1's
+top (eco1-09). At 1.2 GHz both levels carry spare cells in their base layers (Plan, Spare cells):
+the partition is run bucket1200-e and the top top1200-13, and the top handed off is ECO 2's
+(eco2-05), which adds ``CTRL.sweep_hold`` on top1200-13 in metal alone: 13 spares taken, no cell
+added, 30 nets rerouted against at most 60, and only M1 to M4 and V1 to V3 changed. All six
+configurations give SIGNOFF PASS with ``--release``.
+
+How it was run
+--------------
+
+Commit fcb8c0b was cloned into a new folder with an empty build folder, and ``make -j4 signoff
+RUN=release-2.1 SIGNOFF_FLAGS=--release`` ran there, with four threads for each layout step and
+each sign-off run. It rebuilt release 1.0's two levels from the RTL, ECO 1's top from release
+1.0's routed database, both spared levels of the grade and ECO 2's top from the grade's routed
+top, signed off all six configurations with ``--release``, ran every own check on each and wrote
+the hand-off of both grades. The GDS files came out equal, byte for byte, to those of the runs
+whose figures were recorded::
+
+   hagg_bucket       bdf7c358  (bucket-09, both releases 1.x and the 1.06 GHz grade)
+   hagg              cb196c5c  (top-17)
+   hagg_eco1         dfbb3462  (eco1-09)
+   hagg_bucket_1200  33e7a858  (bucket1200-e)
+   hagg_1200         8a49fca6  (top1200-13)
+   hagg_eco2         7141f2a6  (eco2-05)
+
+so the DRC draws, which were made on the working build, hold for the release.
+
+Two earlier starts of the same run, from empty build folders, found faults of the build that the
+working build had hidden, and were stopped:
+
+* At 693f090, ``hagg_eco2``'s sign-off stopped at its size check: ECO 2's synthesized reference
+  (``files.synth``) was the prerequisite of no target, and the working build held it from an
+  earlier step. Fixed in 3d8989c (``make eco2`` builds it).
+* At 3d8989c, the spared partition's spare picture read the partition's LEF, which the parallel
+  make had not yet written, and the GUI that draws the picture stayed open after the error until
+  the step time-out. Fixed in fcb8c0b: that picture reads no partition LEF, both GUI picture
+  scripts end on any error, and their rules fail when no picture is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make -j4 signoff RUN=release-2.1 SIGNOFF_FLAGS=--release`` at fcb8c0b
+     - SIGNOFF PASS with ``--release`` for ``hagg_bucket`` (29 checks), ``hagg`` (30),
+       ``hagg_eco1`` (32), ``hagg_bucket_1200`` (29), ``hagg_1200`` (32) and ``hagg_eco2`` (32),
+       each with ``record`` passed against ``runs/signoff.csv``, and ``frozen`` passed on the three
+       tops that have a frozen set; every own check passed: floorplan and scan targets, SLVT share,
+       the spare report of both spared levels (324 spares, 3.24%, farthest row 15.0 um; 720,
+       1.91%, 20.73 um), scan shift, four-state check, insert latency, count overflow run, flat
+       timing and the drop at every partition pin on each top; the hand-off of both grades, 23
+       files each under ``build/handoff`` and ``build/handoff_1200``, every checksum verified by
+       ``sha256sum -c``
+     - 1 h 50 min 21 s
+
+Each partition's sign-off took 14 to 15 minutes and each top's 77 to 81, the four tops side by
+side. The run shared the machine with DRC draws on the working build (one draw at four threads for
+its first 36 minutes, two for its last 8), at up to 21 busy threads on 15 cores, so its time is
+longer than the run alone takes.
+
+The hand-off
+------------
+
+Both manifests name commit fcb8c0b with a clean tree, run release-2.1 and sign-off 1.6d, and
+give SIGNOFF PASS for both levels with sign-off's figures. Their heads::
+
+   grade: 1.06 GHz, core_clk 943 ps
+   layout runs: hagg_bucket bucket-09, hagg eco1-09
+   change: ECO 1, made on the routed database build/hagg/final.odb
+   start database sha256: b817d739bae45be9d7cb4b08bcdbcfd69171e803407232eaaed6dba2a64c2d08
+
+   grade: 1.2 GHz, core_clk 833 ps
+   layout runs: hagg_bucket bucket1200-e, hagg eco2-05 (ECO 2 on top1200-13)
+   change: ECO 2, made on the routed database build/hagg_1200/final.odb
+   masks changed by ECO 2: M1 V1 M2 V2 M3 V3 M4
+   start database sha256: aec2d109c703d286a9860b748d6d398366bb6aca5185e640d5dd4975a54f4727
+
+The 1.2 GHz hand-off's GDS are those of eco2-05 (``7141f2a6``) and bucket1200-e
+(``33e7a858``).
+
+What stays open
+---------------
+
+Listed in ``signoff/pending``: the spared top's mean ``core_clk`` arrival at SS, 396.7 ps against
+the plan's 390 ps after one attempt, 26 ps of it from the spared partition's tighter tree
+(treeprobe-1); and the DRC coverage of the tops against 95% (runs, DRC coverage of the partition
+and the tops). Thin margins that pass: hold +1.0 ps at FF on ``reg_wdata[21]`` at the grade's top
+and ECO 2's, and the top's drop of 1.93% against 2%. The release rests on estimates where
+sign-off says so: the SRAMs have typical views only, so timing through them, power and IR drop are
+estimates; DRC ran on samples of windows; LVS traced metal and vias to the cells' pins, since
+ASAP7 has no LVS deck. Seven mutants survive the bench, each with its reason (Plan, Verification,
+Mutants).
+
 Release 2.0
 ===========
 
@@ -385,15 +483,3 @@ the SRAMs have typical views only, so timing through them, power and IR drop are
 DRC deck ran on samples of windows, the three draws of the top together covering about 29% of its
 windows. LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS
 deck. Seven mutants survive the bench, each with its reason (Plan, Verification, Mutants).
-
-Release 2.1, not cut
-====================
-
-Release 2.1 would hand off the 1.2 GHz grade with spare cells in both levels and ECO 2's top
-(runs, Spare cells in the 1.2 GHz grade; runs, ECO 2 on the spared top). Its layouts were signed
-off and recorded one configuration at a time in the working build: ``hagg_bucket_1200``
-(bucket1200-e), ``hagg_1200`` (top1200-13) and ``hagg_eco2`` (eco2-05), each with SIGNOFF PASS and
-every own check. The release run, ``make -j4 signoff RUN=release-2.1 SIGNOFF_FLAGS=--release``
-from a clean checkout with an empty build folder (``SIGNOFF_FLAGS`` passes ``--release`` to every
-sign-off run), has not been made, so there is no release 2.1 commit, hand-off or manifest yet
-(``signoff/pending``, ``release_2_1``).

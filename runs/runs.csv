@@ -70,3 +70,6 @@ eco2-05,hagg_eco2,final,8.6,0,4.4,0,0,82735,277a0f4,working tree: eco2-04's sign
 top1200-13,hagg_1200,signoff,20.6,0,1.0,0,0,82735,277a0f4,SIGNOFF PASS recorded (--record); port skew 23.7 ps; mean core_clk arrival 396.7 ps at SS (plan target 390); drop VDD 1.93%; flat +31.2/+1.0 ps; SLVT 5.4%; spares 1.91% and 20.73 um; every own check passed
 eco2-05,hagg_eco2,signoff,20.6,0,1.0,0,0,82735,6227feb,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; every own check passed
 treeprobe-1,hagg_1200,clock,-3.4,-3.4,4.0,,,82735,761fe43,"working tree: make tree-probe on top1200-13's placement; clock stage again with the spared partition's views (repeats top1200-13's, same DEF; mean core_clk arrival 393.5 ps at SS) and with release 1.0's views (367.4 ps; wns -6.2 ps, hold 5.3 ps); 26.1 ps of the spared partition's 31 ps longer insertion reach the top's registers"
+release-2.1-a,all,signoff,,,,,,82735,693f090,clean checkout: stopped; hagg_eco2's sign-off failed its size check since ECO 2's synthesized reference (files.synth) was no prerequisite of any target
+release-2.1-b,all,signoff,,,,,,82735,3d8989c,clean checkout: stopped; hagg_bucket hagg_bucket_1200 hagg hagg_eco1 and hagg_eco2 passed; hagg_1200 waited on the spared partition's spare picture which read a partition LEF not yet written in a GUI that stayed open after the error
+release-2.1,all,signoff,20.6,0,1.0,0,0,82735,fcb8c0b,clean checkout: make -j4 signoff SIGNOFF_FLAGS=--release PASS for all six configurations with every own check and the hand-off of both grades (1 h 50 min 21 s); every GDS equal to the recorded runs'
