@@ -251,7 +251,7 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: one DRC draw checks about a fifth of the windows that hold a changed net.
      - moderate
      - The ECO top gets the default draw and seeds 2 to 7, recorded with the windows that hold a changed net.
-     - Not met: the default draw and seed 2 of ECO 2's top ran (26.2% of its windows), seeds 3 to 7 did not; 8 of the 13 taken spares lie in drawn windows, 5 in window (25,3) in none (runs, DRC coverage of the partition and the tops; ``signoff/pending``)
+     - Met for the windows of the change: the default draw and seeds 2 to 7 of ECO 2's top ran (39.3% of its windows, no judged marker), and every window that holds a taken spare was drawn, window (25,3) by three of the seven (runs, DRC coverage of the partition and the tops). The coverage of the whole die stays short of 95% (``signoff/pending``)
    * - X8
      - ECO 2: the spare report would count taken spares as free, or fail a cluster that lost its flop.
      - moderate

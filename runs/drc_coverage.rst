@@ -292,60 +292,87 @@ grade's earlier top. The draws were made on::
    build/hagg_eco2/final/hagg.gds
    sha256 7141f2a65dd249f1d6a87a9fc022b98385b4e31520ebd6bd095cc744ef23568a
 
-The default draw of each is that of its recorded sign-off run. Further seeds ran with ``--only drc``
-beside the sign-off runs, two or three at a time. Seeds 4 and 6 of the spared top and seed 3 of
-ECO 2's top were stopped unfinished at the end of this work and are not counted; seeds 5 of the
-spared top and 4 to 7 of ECO 2's top were not run. Every counted draw passed with no judged
-marker.
+which release 2.1's run rebuilt byte for byte, so the draws hold for the release. The default draw
+of each is that of its recorded sign-off run. Further seeds ran with ``--only drc`` beside the
+sign-off and release runs, one or two at a time. ECO 2's top has the default draw and seeds 2 to 7,
+as the plan asks. Seed 6 of the spared top was stopped unfinished at the end of this work and is not counted. Every counted draw passed with no judged marker.
 
 .. table:: DRC draws of the spared top and ECO 2's top (seconds into each run when its drc check passed)
 
    ===========================  =======  ==============  =============  =======
    Draw                         Windows  Judged markers  Stock markers  Seconds
    ===========================  =======  ==============  =============  =======
-   hagg_1200 default                168               0         397447   3643
-   hagg_1200 seed 2                 168               0         391757   4782
-   hagg_1200 seed 3                 168               0         387621   2920
-   hagg_1200 seed 7                 168               0         391368   2925
-   hagg_eco2 default                168               0         397449   3631
-   hagg_eco2 seed 2                 168               0         391759   2974
+   hagg_1200 default                168               0         397447     3643
+   hagg_1200 seed 2                 168               0         391757     4782
+   hagg_1200 seed 3                 168               0         387621     2920
+   hagg_1200 seed 4                 168               0         389420     2739
+   hagg_1200 seed 5                 168               0         394434     2815
+   hagg_1200 seed 7                 168               0         391368     2925
+   hagg_eco2 default                168               0         397449     3631
+   hagg_eco2 seed 2                 168               0         391759     2974
+   hagg_eco2 seed 3                 168               0         387623     2266
+   hagg_eco2 seed 4                 168               0         389422     2266
+   hagg_eco2 seed 5                 168               0         394434     2418
+   hagg_eco2 seed 6                 168               0         397516     2667
+   hagg_eco2 seed 7                 168               0         391368     2748
    ===========================  =======  ==============  =============  =======
 
-The spared top's four draws cover 280 of the 840 windows (33.3%), 278 of the 700 that touch the
-die, against 95%; ECO 2's two cover 220 (26.2%). The count of draws that covered each window of
-the spared top, row 0 at the bottom (``.`` for none)::
+The spared top's 6 draws cover 314 of the 840 windows (37.4%), 311 of the 700 that touch the
+die, against 95%; ECO 2's 7 cover 330 (39.3%), 327 of the 700. Computed by
+``python3 scripts/drc_coverage.py RUNS --def DEF --allow-unplaced`` on the draws' folders. The
+count of draws that covered each window of the spared top, row 0 at the bottom (``.`` for none)::
 
          0         1         2         3         4         5     
          01234567890123456789012345678901234567890123456789012345
-      14 1..................1.....1.......1.......1              
+      14 2.....1............1.....11......1.......1              
       13 .1...11...1.............1.........1.......              
-      12 ......1...................................              
-      11 .................1................1...1...              
-      10 .......1.....1.........1......1..1......1.              
-       9 ..1..1.....1..............1.1.............              
+      12 ......1..11...............................              
+      11 ...............1.1..1.............11..1...              
+      10 .......1.....1.........1......1..1.1.1..1.              
+       9 ..1..1.....1..1...........1.1.1..1..1.....              
        8 ..........................1..1............              
-       7 .........1.1......1.......................              
-       6 ..................11.........1............              
-       5 .1.......1...............................2              
-       4 3133131342433444334344444242334332333334443233412132.1..
-       3 441222413313433342.1433141343213.1123234242233113.241.21
-       2 3111123331.333433324314133222141322241442443323.4.11.11.
-       1 13311332.233222.43334132342331332131..323313434242.2.1..
-       0 ....2321.2343..2213231234342221..2.11..144333442.....1..
+       7 .........1.1......1................1.....1              
+       6 ...............1..11.........11.1.1.......              
+       5 .1.......1.................1.............2              
+       4 3244343564655666555366655364446544545556665335513243.3..
+       3 5424336343346345531263325244431521144455464454315.451.22
+       2 4121245432244564542642613443335244435166466444416.21111.
+       1 13422353.254242153446253564532433253..534535646462.2.1..
+       0 .11.3442.23541.4425442345553331.12121..2564356642.1..1..
 
-Of the 13 spares that ECO 2 took, the windows of 8 were drawn on ECO 2's GDS and 5, all in window
-(25,3) of cluster c09, were not::
+and of ECO 2's top::
 
-        250.560     37.530 spare_c09_and2_0: window 25,3 not covered
-        248.562     38.340 spare_c09_flop_0: window 25,3 not covered
-        247.536     37.260 spare_c09_inv_0: window 24,3 covered by 2 of 2 draws
-        248.562     37.260 spare_c09_inv_1: window 25,3 not covered
-        248.562     38.070 spare_c09_oai22_0: window 25,3 not covered
-        247.320     38.070 spare_c09_or2_0: window 24,3 covered by 2 of 2 draws
-        248.562     37.800 spare_c09_or2_1: window 25,3 not covered
-        231.714     14.040 spare_c16_nand2_1: window 23,1 covered by 1 of 2 draws
-        233.334     14.040 spare_c16_nor2_1: window 23,1 covered by 1 of 2 draws
-        231.390     14.040 spare_c16_or2_0: window 23,1 covered by 1 of 2 draws
-        232.578     14.040 spare_c16_or2_1: window 23,1 covered by 1 of 2 draws
-        257.526     14.040 spare_c35_or2_0: window 25,1 covered by 2 of 2 draws
-        258.714     14.040 spare_c35_or2_1: window 26,1 covered by 1 of 2 draws
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 2.....1............1.....11......1.......1              
+      13 .1...11...1.............1.........1.......              
+      12 ..11..1..11...........................1...              
+      11 ...............1.1..2.............11..1...              
+      10 ......11.....1.........1......1..1.1.1.11.              
+       9 ..1..1.....1..1...........1.1.11.1..1.....              
+       8 ..1.......................1..1............              
+       7 .........2.1......1................1.....1              
+       6 ..1............1..11.........11.1.1.......              
+       5 .1..1....1................11.....1..1....2              
+       4 3255454675766777666477766475557655646567666435513253.31.
+       3 5434447353346356631274426355432631154565565555326.461.22
+       2 5132255543355575653752713543435255546177477555526.22121.
+       1 1452246412643531635462545655324442631.544535757562.2.1..
+       0 .11.3453.33551.5536452456663341.13121.13675467652.1..1..
+
+Every one of the 13 spares that ECO 2 took lies in a window drawn on ECO 2's GDS; window (25,3),
+which holds five of them and which the first two draws had missed, was drawn by three of the seven::
+
+        250.560     37.530 spare_c09_and2_0: window 25,3 covered by 3 of 7 draws
+        248.562     38.340 spare_c09_flop_0: window 25,3 covered by 3 of 7 draws
+        247.536     37.260 spare_c09_inv_0: window 24,3 covered by 6 of 7 draws
+        248.562     37.260 spare_c09_inv_1: window 25,3 covered by 3 of 7 draws
+        248.562     38.070 spare_c09_oai22_0: window 25,3 covered by 3 of 7 draws
+        247.320     38.070 spare_c09_or2_0: window 24,3 covered by 6 of 7 draws
+        248.562     37.800 spare_c09_or2_1: window 25,3 covered by 3 of 7 draws
+        231.714     14.040 spare_c16_nand2_1: window 23,1 covered by 4 of 7 draws
+        233.334     14.040 spare_c16_nor2_1: window 23,1 covered by 4 of 7 draws
+        231.390     14.040 spare_c16_or2_0: window 23,1 covered by 4 of 7 draws
+        232.578     14.040 spare_c16_or2_1: window 23,1 covered by 4 of 7 draws
+        257.526     14.040 spare_c35_or2_0: window 25,1 covered by 6 of 7 draws
+        258.714     14.040 spare_c35_or2_1: window 26,1 covered by 5 of 7 draws
