@@ -151,12 +151,18 @@ final_INPUTS = flow/lib/final.tcl flow/lib/timing_report.tcl constraints/$(1)_fu
 # the top reads the partition's views at every step
 hagg_VIEWS := $(BUCKET_LEF) $(BUCKET_LIB_SS) $(BUCKET_LIB_FF) $(BUCKET_LIB_TT)
 
+# a step of a block's own that follows one of its stages in the same make rule and may save that
+# stage anew
+hagg_1200_eco_AFTER := flow/hagg_1200/mend.tcl
+
 define stage_rule
 $(BUILD)/$(1)/$(2).stamp: $(if $($(2)_FROM),$(BUILD)/$(1)/$($(2)_FROM).odb) $(call $(2)_INPUTS,$(1)) \
-    $(LAYOUT_LIB) flow/$(1)/setup.tcl $($(1)_VIEWS) $($(1)_BASE) FORCE
+    $(LAYOUT_LIB) flow/$(1)/setup.tcl $($(1)_VIEWS) $($(1)_BASE) $($(1)_$(2)_AFTER) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@$$(call layout,$(1),$(2))
+	$(if $($(1)_$(2)_AFTER),@$$(call layout_script,$(1),$($(1)_$(2)_AFTER),$(2)_after))
+	$(if $($(1)_$(2)_AFTER),@grep -hE "^mend: " $(BUILD)/$(1)/logs/$(2)_after.log)
 	@grep -hE "^(worst slack|tns)" $(BUILD)/$(1)/reports/$(2)_timing.rpt 2>/dev/null || true
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
