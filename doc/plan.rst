@@ -863,6 +863,8 @@ The ECO routes on M2 to M4, so it changes M1 (the via landings at the pins), V1,
 
 On the spared top (top1200-12) the decode of ``write_hit_ctrl`` has one net, routed up to M5, and no copy, so it gains its branch with its wires kept. The first edit runs showed both rules above at work: routed again whole, that net and the core reset net changed M5 to M7; with their wires kept aside from the global router, the reset net (then a copy up to M7) still got one new M5 patch at an old via; with the reset taken from a copy on M1 to M4, the edit changed M1 to M4 and V1 to V3 alone (runs, ECO 2 on the spared top).
 
+A net that gains pins and has no copy below M5 is joined on the ECO's layers by a net of its own. On the top with the SLVT tree (top1200-15) ``write_hit_ctrl`` and the net of the ``CTRL`` decode that the mapping takes run up to M6, and every copy of each does, at any reach. With its wires kept the router joined each new branch to the net's M6 wire by a new stack of vias (V4 to M6 changed), and held to M2 to M4 it routed each of the two nets again whole and dropped their M5 and M6 wires. The edit therefore moves such a net's new pins onto a net of their own for the route, ending on a pin two pitches long laid over the net's nearest wire on M2 to M4 (at least four pitches long, the pin a pitch clear of its ends), and holds the net itself like every other, with that one wire left out of the hold. Markers between the two nets, and on the net's pieces beside that pin, stand only while they are apart and do not send a net back to the router. After the route the branch joins the net's wire, the pins join the net, the pin and its net are removed, and the router's check runs again on the whole layout, which the final stage checks once more.
+
 Frozen set and targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
