@@ -293,20 +293,23 @@ grade's earlier top. The draws were made on::
    sha256 7141f2a65dd249f1d6a87a9fc022b98385b4e31520ebd6bd095cc744ef23568a
 
 which release 2.1's run rebuilt byte for byte, so the draws hold for the release. The default draw
-of each is that of its recorded sign-off run. Further seeds ran with ``--only drc`` beside the
+of ECO 2's top is that of its recorded sign-off run, and that of the spared top is the one of
+release 2.1's run, on the same GDS, since a later sign-off of the grade's top emptied the recorded
+run's folder. Further seeds ran with ``--only drc`` beside the
 sign-off and release runs, one or two at a time. ECO 2's top has the default draw and seeds 2 to 7,
-as the plan asks. Seed 6 of the spared top was stopped unfinished at the end of this work and is not counted. Every counted draw passed with no judged marker.
+as the plan asks, and so has the spared top since seed 6 was run to its end. Every counted draw passed with no judged marker.
 
 .. table:: DRC draws of the spared top and ECO 2's top (seconds into each run when its drc check passed)
 
    ===========================  =======  ==============  =============  =======
    Draw                         Windows  Judged markers  Stock markers  Seconds
    ===========================  =======  ==============  =============  =======
-   hagg_1200 default                168               0         397447     3643
+   hagg_1200 default                168               0         397447     4872
    hagg_1200 seed 2                 168               0         391757     4782
    hagg_1200 seed 3                 168               0         387621     2920
    hagg_1200 seed 4                 168               0         389420     2739
    hagg_1200 seed 5                 168               0         394434     2815
+   hagg_1200 seed 6                 168               0         397514     2483
    hagg_1200 seed 7                 168               0         391368     2925
    hagg_eco2 default                168               0         397449     3631
    hagg_eco2 seed 2                 168               0         391759     2974
@@ -317,7 +320,7 @@ as the plan asks. Seed 6 of the spared top was stopped unfinished at the end of 
    hagg_eco2 seed 7                 168               0         391368     2748
    ===========================  =======  ==============  =============  =======
 
-The spared top's 6 draws cover 314 of the 840 windows (37.4%), 311 of the 700 that touch the
+The spared top's 7 draws cover 330 of the 840 windows (39.3%), 327 of the 700 that touch the
 die, against 95%; ECO 2's 7 cover 330 (39.3%), 327 of the 700. Computed by
 ``python3 scripts/drc_coverage.py RUNS --def DEF --allow-unplaced`` on the draws' folders. The
 count of draws that covered each window of the spared top, row 0 at the bottom (``.`` for none)::
@@ -326,19 +329,19 @@ count of draws that covered each window of the spared top, row 0 at the bottom (
          01234567890123456789012345678901234567890123456789012345
       14 2.....1............1.....11......1.......1              
       13 .1...11...1.............1.........1.......              
-      12 ......1..11...............................              
-      11 ...............1.1..1.............11..1...              
-      10 .......1.....1.........1......1..1.1.1..1.              
-       9 ..1..1.....1..1...........1.1.1..1..1.....              
-       8 ..........................1..1............              
-       7 .........1.1......1................1.....1              
-       6 ...............1..11.........11.1.1.......              
-       5 .1.......1.................1.............2              
-       4 3244343564655666555366655364446544545556665335513243.3..
-       3 5424336343346345531263325244431521144455464454315.451.22
-       2 4121245432244564542642613443335244435166466444416.21111.
-       1 13422353.254242153446253564532433253..534535646462.2.1..
-       0 .11.3442.23541.4425442345553331.12121..2564356642.1..1..
+      12 ..11..1..11...........................1...              
+      11 ...............1.1..2.............11..1...              
+      10 ......11.....1.........1......1..1.1.1.11.              
+       9 ..1..1.....1..1...........1.1.11.1..1.....              
+       8 ..1.......................1..1............              
+       7 .........2.1......1................1.....1              
+       6 ..1............1..11.........11.1.1.......              
+       5 .1..1....1................11.....1..1....2              
+       4 3255454675766777666477766475557655646567666435513253.31.
+       3 5434447353346356631274426355432631154565565555326.461.22
+       2 5132255543355575653752713543435255546177477555526.22121.
+       1 1452246412643531635462545655324442631.544535757562.2.1..
+       0 .11.3453.33551.5536452456663341.13121.13675467652.1..1..
 
 and of ECO 2's top::
 
