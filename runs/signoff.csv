@@ -20,19 +20,19 @@ hagg_1200,bench_sweep_tuples_per_kcycle,1699
 hagg_1200,bench_uniform_tuples_per_kcycle,1747
 hagg_1200,bench_workload_end_ns,11896
 hagg_1200,bench_workload_start_ns,1900
-hagg_1200,cell_area_um2,6237.22
+hagg_1200,cell_area_um2,6170.72
 hagg_1200,core_area_um2,26926.3
 hagg_1200,die_area_um2,82735.1
 hagg_1200,excepted_endpoints,472
 hagg_1200,exceptions,13
-hagg_1200,hold_slack_ns,0.000997
+hagg_1200,hold_slack_ns,0.006364
 hagg_1200,max_delays_ns,8.833
 hagg_1200,period_ns,0.833
-hagg_1200,power_mw,384.065
-hagg_1200,setup_slack_ns,0.020607
+hagg_1200,power_mw,384.356
+hagg_1200,setup_slack_ns,0.031403
 hagg_1200,synth_cells,23364
 hagg_1200,timed_endpoints,39555
-hagg_1200,wire_length_um,727619
+hagg_1200,wire_length_um,723052
 hagg_bucket,bench_sweep_tuples_per_kcycle,1699
 hagg_bucket,bench_uniform_tuples_per_kcycle,1747
 hagg_bucket,bench_workload_end_ns,13467
