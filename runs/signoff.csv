@@ -86,16 +86,16 @@ hagg_eco2,bench_sweep_tuples_per_kcycle,1699
 hagg_eco2,bench_uniform_tuples_per_kcycle,1747
 hagg_eco2,bench_workload_end_ns,11896
 hagg_eco2,bench_workload_start_ns,1900
-hagg_eco2,cell_area_um2,6237.22
+hagg_eco2,cell_area_um2,6170.72
 hagg_eco2,core_area_um2,26926.3
 hagg_eco2,die_area_um2,82735.1
 hagg_eco2,excepted_endpoints,476
 hagg_eco2,exceptions,13
-hagg_eco2,hold_slack_ns,0.000997
+hagg_eco2,hold_slack_ns,0.006364
 hagg_eco2,max_delays_ns,8.833
 hagg_eco2,period_ns,0.833
-hagg_eco2,power_mw,384.067
-hagg_eco2,setup_slack_ns,0.020596
+hagg_eco2,power_mw,384.357
+hagg_eco2,setup_slack_ns,0.032136
 hagg_eco2,synth_cells,23428
 hagg_eco2,timed_endpoints,39557
-hagg_eco2,wire_length_um,728124
+hagg_eco2,wire_length_um,723450
