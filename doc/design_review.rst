@@ -206,7 +206,7 @@ Each fault below was found by working a concrete case through the plan before de
      - Spare cells: a partition laid out again could push an ``sw_*`` flop away from its pin, which the partition's 400 ps output budget lets through while the top's side takes about 600 ps.
      - moderate
      - No change to the budget. Flat timing of both levels checks the combined sweep bus paths at 833 ps.
-     - Flat timing of top1200-13 with bucket1200-e at 833 ps: setup +31.2 ps at SS, hold +1.0 ps at FF (passed)
+     - Flat timing of top1200-13 with bucket1200-e at 833 ps: setup +31.2 ps at SS, hold +1.0 ps at FF (passed); of top1200-15: setup +35.3 ps, hold +6.4 ps (passed)
    * - S3
      - Spare cells: a 15 ps build bound plus up to 25 ps from routing gives 40 ps, not the stated 30 ps target.
      - moderate
@@ -215,33 +215,33 @@ Each fault below was found by working a concrete case through the plan before de
    * - S4
      - Spare cells: the 390 ps arrival target named no means, and the top's share and spare flops per chain used release 1.0's counts.
      - minor
-     - Plan, Clock insertion at the top gives the cause (the skew bound) and the means (a bound of 40 ps). Share and chain figures are taken from the grade's own counts.
-     - Sign-off of top1200-13: mean 396.7 ps at SS, 6.7 ps over the target (``signoff/pending``)
+     - Plan, Clock insertion at the top gives the cause (the skew bound, then the LVT trunk to the partitions' pins) and the means (a bound of 40 ps, then the tree in SLVT). Share and chain figures are taken from the grade's own counts.
+     - Sign-off of top1200-13: mean 396.7 ps at SS, 6.7 ps over the target; of top1200-15, with the SLVT tree: 352.2 ps (met)
    * - X1
      - ECO 2: a net that gains a load is routed again on M2 to M4 alone, so one that had wires above M4 loses them and changes masks that the ECO keeps.
      - serious
      - The mapping script takes only copies and spares whose nets stay on M1 to M4, and stops before any route if a net that must change reaches higher.
-     - eco2-01 to -05 (runs, ECO 2 on the spared top): the rule became that a net losing a pin must stay on M1 to M4 and a net gaining one keeps its wires; eco2-05's layer comparison and sign-off's frozen layers show V4 to M9 unchanged
+     - eco2-01 to -05 (runs, ECO 2 on the spared top): the rule became that a net losing a pin must stay on M1 to M4 and a net gaining one keeps its wires; eco2-05's layer comparison and sign-off's frozen layers show V4 to M9 unchanged. On the top with the SLVT tree two gaining nets had no copy below M6 and got new vias up to M6 (eco2-06, frozen failed); their new pins now route to a pin over the net's nearest M2 to M4 wire and join the net after the route (eco2-07: the layer comparison shows V4 to M9 unchanged)
    * - X2
      - ECO 2: ECO 1's route leaves the clock tree's nets free, and the router moved two of them in eco1-09; a moved clock wire on M5 or above breaks the frozen layers.
      - moderate
      - ECO 2 holds the clock tree's nets too.
-     - eco2-05: sign-off's frozen layers passed, and no clock wire moved above M4
+     - eco2-05 and eco2-07: sign-off's frozen layers passed, so no clock wire moved above M4
    * - X3
      - ECO 2: the spare flop keeps a spare's name, which the reference netlist does not have.
      - moderate
      - The spare keeps its name, since the frozen set compares the base's cells by name and place; the equivalence checks match it by function. ``CTRL`` has no clock gate.
-     - Sign-off of eco2-05: equiv and rtl passed with ``spare_c09_flop_0`` as ``u_csr.sweep_hold``
+     - Sign-off of eco2-05 and of eco2-07: equiv and rtl passed with ``spare_c09_flop_0`` as ``u_csr.sweep_hold``
    * - X4
      - ECO 2: masking the trigger registers at every load also changes the watermark victim choice, which a register loaded without a start would see.
      - moderate
      - No register of ``hagg_sweep`` loads the victim without a start, so every next state is the RTL's; the plan states the argument.
-     - Sign-off of eco2-05: equiv passed against the patched RTL's netlist
+     - Sign-off of eco2-05 and of eco2-07: equiv passed against the patched RTL's netlist
    * - X5
      - ECO 2: no slack was given for the new paths, and the ECO can add no cell to mend one.
      - moderate
      - The slack of each new path is read on the routed ECO at SS and FF and recorded.
-     - Sign-off of eco2-05: every path met (setup +20.6 ps, hold +1.0 ps, both off the ECO's cone); the new read-back path into ``u_csr.holding[2]`` is the worst shift path at +152.4 ps; one slew miss of eco2-04 on a new branch was mended by the mapping (runs, ECO 2 on the spared top)
+     - Sign-off of eco2-05: every path met (setup +20.6 ps, hold +1.0 ps, both off the ECO's cone), and of eco2-07 (setup +32.1 ps, hold +6.4 ps, the read-back path at +145.6 ps in shift); the new read-back path into ``u_csr.holding[2]`` is the worst shift path at +152.4 ps; one slew miss of eco2-04 on a new branch was mended by the mapping (runs, ECO 2 on the spared top)
    * - X6
      - ECO 2: one fault patch shows only the interval trigger, and the seed-7 resets run is dropped.
      - moderate
@@ -256,7 +256,7 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: the spare report would count taken spares as free, or fail a cluster that lost its flop.
      - moderate
      - The report judges the base levels only; the ECO's taken spares are listed in its patch report.
-     - Spare report of bucket1200-e and of top1200-13, both routed (passed); ``make signoff`` runs it on both base levels
+     - Spare report of bucket1200-e and of top1200-13 and top1200-15, all routed (passed); ``make signoff`` runs it on both base levels
    * - X9
      - ECO 2: a sweep decided in the cycle before the bit takes effect still starts, which Interface did not say.
      - minor
@@ -266,4 +266,4 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: the cone assumes one ``write_hit_ctrl`` net, one or two decode nets and five unique trigger registers; spares and ties are dont_touch.
      - minor
      - The mapping script stops on a clone or a missing net, and the edit clears dont_touch on a cell or tie net only while it reconnects it.
-     - ``scripts/eco2_map.py`` and the edit on top1200-13 (eco2-05): the cone found by function, every spare and tie reconnected, no cell changed
+     - ``scripts/eco2_map.py`` and the edit on top1200-13 (eco2-05) and on top1200-15 (eco2-07): the cone found by function, every spare and tie reconnected, no cell changed

@@ -281,7 +281,7 @@ Partition
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster bin. It has the same outline, pins, pin order, layers, grid, supply pins and bump positions as the 1.06 GHz block, and release 1.2's function (ECO 1's counters included) with one addition, ``CTRL.sweep_hold`` (Interface, Sweep hold). From release 2.1 both of its levels are laid out again at 833 ps with spare cells in their base layers (Plan, Spare cells): the partition is run bucket1200-e, which keeps the partition's outline and pins, and the top handed off is ECO 2's (run eco2-05), made in metal alone on the spared top (run top1200-13). ECO 2 added no cell, moved none, and changed only M1 to M4 and V1 to V3; the other masks, the pins and the outline are those of top1200-13, as sign-off's frozen check held (Plan, ECO 2). Everything in the sections above holds for the grade except the figures below and the partition's spare cells, which are tied off and unconnected at their outputs until a later change in metal takes them.
+The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster bin. It has the same outline, pins, pin order, layers, grid, supply pins and bump positions as the 1.06 GHz block, and release 1.2's function (ECO 1's counters included) with one addition, ``CTRL.sweep_hold`` (Interface, Sweep hold). From release 2.1 both of its levels are laid out again at 833 ps with spare cells in their base layers (Plan, Spare cells): the partition is run bucket1200-e, which keeps the partition's outline and pins, and the top handed off is ECO 2's, made in metal alone on the spared top. From release 2.2 that top is run eco2-07 on top1200-15, whose clock tree is built in SLVT (Plan, Clock insertion at the top); release 2.1's was eco2-05 on top1200-13. ECO 2 added no cell, moved none, and changed only M1 to M4 and V1 to V3; the other masks, the pins and the outline are those of top1200-15, as sign-off's frozen check held (Plan, ECO 2). Everything in the sections above holds for the grade except the figures below and the partition's spare cells, which are tied off and unconnected at their outputs until a later change in metal takes them.
 
 ``make handoff`` writes the grade's views to ``build/handoff_1200``, with a manifest that names the grade, the period, the layout runs, the ECO that made the top, the database it started from and the masks it changed. Both grades' views carry the cell names ``hagg`` and ``hagg_bucket`` with different contents, so a chip takes the views of one grade, and the two must not be loaded into one library.
 
@@ -290,7 +290,7 @@ The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster 
 
    * - Figure
      - 1.06 GHz (eco1-09)
-     - 1.2 GHz (eco2-05)
+     - 1.2 GHz (eco2-07)
    * - ``core_clk`` period in ``func``
      - 943 ps
      - 833 ps
@@ -299,19 +299,19 @@ The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster 
      - the same in ps, so the inside of the block keeps 110 ps less
    * - Mean ``core_clk`` arrival at the top's port registers, SS, TT and FF
      - 375, 277, 223 ps
-     - 397, 290, 230 ps
+     - 352, 275, 233 ps
    * - Widest from the mean at SS
      - 20.9 ps (limit 47.15)
-     - 23.7 ps (limit 41.65)
+     - 7.2 ps (limit 41.65)
    * - Setup slack at SS, sign-off and flat
      - +30.4 ps, +30.4 ps
-     - +20.6 ps, +32.7 ps
+     - +32.1 ps, +35.2 ps
    * - Hold slack at FF, sign-off and flat
      - +4.4 ps, +4.4 ps
-     - +1.0 ps, +1.0 ps
+     - +6.4 ps, +6.4 ps
    * - Power, estimate
      - 339.2 mW (64.1 mW a partition)
-     - 384.1 mW (72.6 mW a partition)
+     - 384.4 mW (72.6 mW a partition)
    * - Static drop, ``VDD`` and ``VSS``, top's share
      - 1.71%, 1.48%
      - 1.93%, 1.67%
@@ -323,9 +323,9 @@ The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster 
      - 1.51% (``u_bucket0`` on ``VSS``)
    * - Spare cells, share of logic cells and farthest row from a cluster
      - none
-     - partition 3.24% and 15.0 um, top 1.91% and 20.7 um
+     - partition 3.24% and 15.0 um, top 1.94% and 20.7 um
 
-The grade's worst setup path at SS is ``out_ready`` to the clock gate of the output lane's skid register, so ``out_ready`` must arrive within its 490 ps budget. Its worst hold path at FF is ``reg_wdata[21]`` into the register port, at +1.0 ps, with the minimum delay of 0 at the port (Port timing), so the chip's ``reg_wdata`` must change no earlier than the mean ``cfg_clk`` arrival at the port registers. The drop counts the SRAMs at the macro power scaled by 1200/1060 (4.53 mW per ``fakeram_256x64``, 3.40 mW per ``fakeregfile_128x64``, 2.83 mW per ``fakeram7_256x32``) and is an estimate, as at 1.06 GHz.
+The grade's worst setup path at SS is ``in_valid[0]`` to the ``IN_STALLS`` counter, at +32.1 ps, so ``in_valid`` must arrive within its 400 ps budget. Its worst hold path at FF is a scan link inside the dispatch FIFOs, at +6.4 ps, and the worst from a port is ``scan_in[31]`` at +8.6 ps, then ``reg_wdata`` at +12.5 ps, with the minimum delay of 0 at each port (Port timing), so the chip's inputs must change no earlier than the mean clock arrival at the port registers. The drop counts the SRAMs at the macro power scaled by 1200/1060 (4.53 mW per ``fakeram_256x64``, 3.40 mW per ``fakeregfile_128x64``, 2.83 mW per ``fakeram7_256x32``) and is an estimate, as at 1.06 GHz.
 
 What the figures rest on
 ------------------------

@@ -762,7 +762,7 @@ Cluster centres are chosen on samples of the rows, 2 um apart along every eighth
      - the 48 um strip, 554 um long, and the strips between the spill banks
      - 40
      - 720
-     - at least 1.5% (1.91% of 37,684 on the routed top1200-13)
+     - at least 1.5% (1.91% of 37,684 on the routed top1200-13, 1.94% of 37,084 on top1200-15)
      - 25 um
 
 The partition's rows are mostly narrow channels, so it needs more clusters for its area than the top, and its share is higher. On the routed partition (bucket1200-e) the farthest row point lies 15.0 um from a cluster, at the top of the middle pin channel, and on the routed top (top1200-13) 20.7 um. ``scripts/spare_report.py`` measures share, distance and mix on each level's routed DEF: it samples the rows every micron and takes the distance from each sample to the nearest cluster centre. It runs in ``make signoff`` and fails a level whose share is below 1.5%, whose farthest row point lies beyond the bound, or whose clusters lack a kind. The tests in ``tests/test_spare_report.py`` show it failing on a missing cluster, too few spares, a cluster without its NAND2 and an unreadable file.
@@ -784,13 +784,13 @@ Budgets of the re-layout
      - at most 0.8% of the 1% limit, with the spares' leakage. Reached: 0.58% (bucket1200-e)
    * - Top static drop
      - 1.93%
-     - under 2% with the spares; if it is not, the M7 straps over the partitions are set closer, as planned for the grade. Reached: 1.93% on VDD at the middle of ``u_bucket1`` (top1200-13), after the M5 straps of the top were set at half the pitch to clear 2.09% at the spill banks' clock buffers (top1200-12); the margin stays 0.07 points, and the closer M7 straps were not tried
+     - under 2% with the spares; if it is not, the M7 straps over the partitions are set closer, as planned for the grade. Reached: 1.93% on VDD at the middle of ``u_bucket1`` (top1200-13, and top1200-15 with the SLVT tree), after the M5 straps of the top were set at half the pitch to clear 2.09% at the spill banks' clock buffers (top1200-12); the margin stays 0.07 points, and the closer M7 straps were not tried
    * - Top mean ``core_clk`` arrival at SS
      - 418.4 ps
-     - at most 390 ps (Clock insertion at the top, below). Not reached: 396.7 ps at sign-off (top1200-13), 6.7 ps over, against release 2.0's 418.4 ps; listed in ``signoff/pending``
+     - at most 390 ps (Clock insertion at the top, below). Reached: 352.2 ps at sign-off with the tree in SLVT (top1200-15); the first layout with the LVT tree read 396.7 ps (top1200-13), against release 2.0's 418.4 ps
    * - SLVT share
      - 4.0% at the top
-     - under 32% at each level, unchanged
+     - under 32% at each level, unchanged. Reached: 6.4% of both levels' logic with the SLVT clock tree (top1200-15), 5.4% before (top1200-13)
    * - Utilization at placement
      - partition rows 71%, top strip 52% of the core with macros
      - at most 2 points more from the spares
@@ -800,12 +800,14 @@ The partition is laid out again from release 1.0's netlist, which met 833 ps wit
 Clock insertion at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top. At sign-off the spared top (top1200-13, placed by wire length) reads a mean of 396.7 ps at SS, with its port registers within 23.7 ps of it: the cause above is removed (21.7 ps earlier than release 2.0), but the target is missed by 6.7 ps. The remaining 6.7 ps come from the spared partition. Its tree, bound to 15 ps for its port skew (Budgets of the re-layout), is 31 ps longer inside than release 1.0's (226.7 against 195.8 ps at SS), and the top's tree is balanced against the insertion that the partition's views carry; the target of 390 ps was set from release 1.0's tree and did not allow for that. ``make tree-probe`` runs the spared top's clock stage again on its own placement, once with the spared partition's views and once with release 1.0's (run treeprobe-1): the mean of the top's registers after the clock stage is 393.5 ps with the first and 367.4 ps with the second, so 26.1 ps of the partition's 31 ps reach the top, and with release 1.0's views the same placement builds release 1.0's tree (365.4 ps after its clock stage). The two budgets therefore trade against each other: a looser partition bound gives back port skew margin, and a top tree balanced ahead of the partitions' insides moves the difference into the paths across the partition boundary. No second attempt was made, and the target stays missed (``signoff/pending``).
+Release 2.0's grade top read a mean ``core_clk`` arrival of 418.4 ps at SS, against release 1.0's 375.2 ps on the same floorplan. The cause is the tree builder's skew bound. At 833 ps a bound of 30 ps made it set aside 27 to 29 ps for routing and build a tree of some 15 ps of its own skew: 763 buffers against 654, 660 leaves against 555, and every branch padded to the slowest, so every register and the partitions' pins came 35 to 55 ps later. Release 1.0's placement built at 833 ps came out 43 ps later than at 943 ps, and the grade's placement built at 943 ps 33 to 45 ps earlier, so neither the netlist nor the placement is the cause. At that bound the tree also differed from run to run. From a bound of 40 ps up the builder returns to release 1.0's tree (650 buffers, a mean of 379.4 ps after the clock stage, the port registers within 7 ps of the mean), and it did so in every one of seven runs. The grade's top is therefore built with a bound of 40 ps, and its target is a mean of at most 390 ps at sign-off, since release 1.0 moved 2 ps and release 2.0 9 ps between the clock stage and sign-off. Port skew stays judged against 41.65 ps. After the tree of the spared top the latest register stood at 401.9 ps and the partitions' pins at 132.2 ps at SS (top1200-04), as on release 1.0's top. At sign-off the spared top (top1200-13, placed by wire length) reads a mean of 396.7 ps at SS, with its port registers within 23.7 ps of it: the cause above is removed (21.7 ps earlier than release 2.0), but the target is missed by 6.7 ps. The remaining 6.7 ps come from the spared partition. Its tree, bound to 15 ps for its port skew (Budgets of the re-layout), is 31 ps longer inside than release 1.0's (226.7 against 195.8 ps at SS), and the top's tree is balanced against the insertion that the partition's views carry; the target of 390 ps was set from release 1.0's tree and did not allow for that. ``make tree-probe`` runs the spared top's clock stage again on its own placement, once with the spared partition's views and once with release 1.0's (run treeprobe-1): the mean of the top's registers after the clock stage is 393.5 ps with the first and 367.4 ps with the second, so 26.1 ps of the partition's 31 ps reach the top, and with release 1.0's views the same placement builds release 1.0's tree (365.4 ps after its clock stage). The two budgets would therefore trade against each other if the top's tree stayed as it was: a looser partition bound gives back port skew margin, and a top tree balanced ahead of the partitions' insides moves the difference into the paths across the partition boundary.
+
+The second attempt looked at the top's tree itself. Built without the partitions, the registers' tree comes out at a mean of 264.4 ps, so the mean is set by the balancing against the partitions' insides, and those start from the partitions' clock pins, 100 to 330 um from the clock port. The tree builder's LVT trunk reached those pins at 141 to 150 ps at SS, while a single BUFx16f stage from the port reached them at 76 to 127 ps (run clockprobe-1, which fed the partitions by hand and was not taken, since their insides then spread over 64 ps). The trunk, not the partition, is the slow part. The grade's top therefore builds its tree with SLVT buffers (root BUFx16f, tree BUFx4, BUFx8 and BUFx12, and the SRAMs' BUFx12): on the same placement the pins come at 93 to 106 ps and the registers at a mean of 336.2 ps after the clock stage, and ``make tree-probe`` reads 337.4 ps with release 1.0's views, so the partition's tighter tree no longer reaches the top (treeprobe-2). At sign-off the top reads a mean of 352.2 ps at SS, 37.8 ps inside the target, with its port registers within 7.2 ps of it and hold at FF at +6.4 ps (top1200-15). The tree's 652 buffers raise the SLVT share of both levels' logic from 5.4% to 6.4% (against 32%), and the drop stays at 1.93%. The partition's port skew margin is kept.
 
 Status of the spared top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spared partition is signed off (bucket1200-e). Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left 6 to 22 router markers at the west edge of the first spill bank. A placement study (runs, Spare cells in the 1.2 GHz grade) found the cause in the netlist under timing-driven placement: synthesized against the spared partition's view, whose clock-to-output is 31 ps later, it came out with 43 fewer cells, and the placer's timing weights pulled ``u_merge``'s receive registers and ``u_output``'s registers under the first bank; neither the view in placement nor the spreading of registers was the cause. Placed by wire length alone (``place_timing_driven 0`` in the grade top's setup) the same netlist keeps them west of the bank, routes with no marker and meets timing after the repairs of the tree and global route stages (top1200-12), and that is the grade's top.
+The spared partition is signed off (bucket1200-e). Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left 6 to 22 router markers at the west edge of the first spill bank. A placement study (runs, Spare cells in the 1.2 GHz grade) found the cause in the netlist under timing-driven placement: synthesized against the spared partition's view, whose clock-to-output is 31 ps later, it came out with 43 fewer cells, and the placer's timing weights pulled ``u_merge``'s receive registers and ``u_output``'s registers under the first bank; neither the view in placement nor the spreading of registers was the cause. Placed by wire length alone (``place_timing_driven 0`` in the grade top's setup) the same netlist keeps them west of the bank, routes with no marker and meets timing after the repairs of the tree and global route stages (top1200-12), and that was release 2.1's top (top1200-13, with closer M5 straps). The grade's top since is top1200-15: the same placement with the clock tree in SLVT (Clock insertion at the top) and a round of repair on the routed wires after the eco stage (``flow/hagg_1200/mend.tcl``), for a branch that the eco stage's repair made and the router led round the first spill bank, whose slew then broke the limit (top1200-14).
 
 ECO 2
 -----

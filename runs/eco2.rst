@@ -102,5 +102,65 @@ eco2-05
 
    and every own check passed: SLVT 5.4%, scan shift through 32 chains (the taken spare flop
    on its chain), the four-state check, flat timing with the partition, the drop at every
-   partition pin, and insert latency (5 cycles). The sign-off excerpt is ``signoff/hagg_eco2.txt``
-   and the picture of the ECO's region, taken spares in a second colour, ``hagg_eco2_region.png``.
+   partition pin, and insert latency (5 cycles). This was the grade's hand-off in release 2.1.
+
+ECO 2 on the top with the SLVT clock tree
+-----------------------------------------
+
+The grade's top was laid out again with its clock tree in SLVT (runs, Spare cells in the 1.2 GHz
+grade, top1200-14 and -15) on the same placement, so its spares stand where they stood, and the
+mapping took the same 13 spares from c09, c35 and c16 (0.3 to 20.9 um from where each gate is
+needed). The routing differs: ``write_hit_ctrl`` is ``_26273_`` and the ``CTRL`` decode
+``net4134`` with ``_15393_``, and every copy of the first two runs up to M6, at any reach (tried
+up to 300 um), so no copy on M1 to M4 was left to take.
+
+eco2-06
+   The edit as in eco2-05, on top1200-15. The flow and the layer comparison found V4 to M6
+   changed on two nets, and sign-off's frozen check failed::
+
+      fail layer/V4: 2 changes: _26273_ (VIA45 new at 247.692 26.364), net4134 (VIA45 new at 231.42 32.796)
+      fail layer/M5: 2 changes: _26273_ (VIA45 new at 247.692 26.364), net4134 (VIA45 new at 231.42 32.796)
+
+   With their wires kept, the router joined each new branch to the net's M6 wire by a new stack
+   of vias. The run was stopped. A try with the detailed router held to M2 to M4 (in a scratch
+   folder) routed those two nets again whole (``DRT-9675``, wire above the top routing layer) and
+   dropped their M5 and M6 wires, which changes the same masks.
+
+eco2-07
+   The edit now routes the new pins of a net that runs above M4 on a net of their own, to a pin
+   laid over the net's nearest wire on M2 to M4, while the net itself is held (Plan, ECO 2,
+   Layers and routing), and joins the branch to the net after the route::
+
+      eco: _26273_ runs up to routing level 6; its 2 new pins join it by eco2_tap_0 on M4, 14.3 um from them
+      eco: net4134 runs up to routing level 6; its 1 new pins join it by eco2_tap_1 on M2, 23.1 um from them
+      eco: 0 router markers apart from those beside the taps' pins
+      eco: 0 router markers
+
+   The last line is the router's check of the whole layout after the join. 30 nets touched, and
+   the comparison found M1 to M4 and V1 to V3 changed alone::
+
+      M1     changed             30                    48             60
+      V1     changed             30                    48             60
+      M2     changed             30                   263            356
+      V2     changed             30                    97            145
+      M3     changed             30                   197            429
+      V3     changed             19                    11            119
+      M4     changed             19                    17            182
+      changed_layers: M1 V1 M2 V2 M3 V3 M4
+
+   This is ECO 2's layout. Its sign-off, recorded with ``--record`` (``make signoff-eco2
+   SIGNOFF_FLAGS=--record``, the partition's run not repeated), gave::
+
+      frozen       14 of 14 items passed (base_layers, pins, pin_order, outline, layers V4 to M9)
+      cells_added 0 (at most 0)
+      nets_rerouted 30 (at most 60)
+      setup/func/SS 0.032136 ns; hold/func/FF 0.006364 ns; setup/shift/SS 0.14562 ns into u_csr.holding[2]
+      port_skew/func/SS/core_clk 0.0072374 ns (at most 0.04165), mean 0.3522
+      SIGNOFF PASS hagg_eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+   and every own check passed: SLVT 6.4%, scan shift through 32 chains (the taken spare flop on
+   its chain), the four-state check, flat timing with the partition (setup +35.2 ps at SS, hold
+   +6.4 ps at FF), the drop at every partition pin, insert latency (5 cycles) and the count
+   overflow run. The new read-back path into ``u_csr.holding[2]`` is again the worst shift path.
+   The sign-off excerpt is ``signoff/hagg_eco2.txt`` and the picture of the ECO's region, taken
+   spares in a second colour, ``hagg_eco2_region.png``; eco2-05's record above is release 2.1's.

@@ -9,8 +9,10 @@ runs led to the configurations that were signed off.
 .. image:: hagg_1200.png
    :width: 700
 
-The grade's top (top1200-03): the partitions and the spill banks stand where release 1.0 has them,
-and the strip holds the grade's own placement. The pins are release 1.0's, fixed at the floorplan.
+The grade's top as it now stands (top1200-15, runs, Spare cells in the 1.2 GHz grade): the
+partitions and the spill banks stand where release 1.0 has them, as in release 2.0's top1200-03
+recorded below, and the strip holds the grade's own placement. The pins are release 1.0's, fixed
+at the floorplan.
 
 Partition
 ---------

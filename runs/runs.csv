@@ -73,3 +73,11 @@ treeprobe-1,hagg_1200,clock,-3.4,-3.4,4.0,,,82735,761fe43,"working tree: make tr
 release-2.1-a,all,signoff,,,,,,82735,693f090,clean checkout: stopped; hagg_eco2's sign-off failed its size check since ECO 2's synthesized reference (files.synth) was no prerequisite of any target
 release-2.1-b,all,signoff,,,,,,82735,3d8989c,clean checkout: stopped; hagg_bucket hagg_bucket_1200 hagg hagg_eco1 and hagg_eco2 passed; hagg_1200 waited on the spared partition's spare picture which read a partition LEF not yet written in a GUI that stayed open after the error
 release-2.1,all,signoff,20.6,0,1.0,0,0,82735,fcb8c0b,clean checkout: make -j4 signoff SIGNOFF_FLAGS=--release PASS for all six configurations with every own check and the hand-off of both grades (1 h 50 min 21 s); every GDS equal to the recorded runs'
+clockprobe-1,hagg_1200,clock,,,,,,82735,0d0a8bd,"working tree, scratch script not kept: top1200-13's placement with the partitions' clock pins off the tree build; registers alone 264.4 ps mean at SS; partitions fed by hand from the clock port at 75.8 to 126.6 ps so their insides spread 306.8 to 370.6 ps; one root pad gave 333.5 ps; not taken"
+top1200-14,hagg_1200,final,3.2,0,7.1,0,0,82735,05a36f0,"clock tree in SLVT (root BUFx16f, tree BUFx4/8/12, SRAM BUFx12): clock stage mean 336.2 ps at SS, partitions' pins 93 to 106 ps, 652 tree buffers; route 0 markers in 3 min; sign-off --only timing,power,ir failed slew _27379_/A 0.3606 ns (at most 0.32) on a repair branch led round the first spill bank; setup +31.9 ps, hold +6.4 ps"
+treeprobe-2,hagg_1200,clock,-9.4,-9.4,6.4,,,82735,05a36f0,make tree-probe with the SLVT tree: 336.2 ps with the spared partition's views and 337.4 ps with release 1.0's
+top1200-15,hagg_1200,final,3.2,0,7.1,0,0,82735,6bd81c6,top1200-14 with flow/hagg_1200/mend.tcl after the eco stage: 1 slew miss repaired and routed with no marker; none left
+top1200-15,hagg_1200,signoff,31.4,0,6.4,0,0,82735,6bd81c6,SIGNOFF PASS recorded (--record); mean core_clk arrival 352.2 ps at SS (plan target 390); port skew 7.2 ps; drop VDD 1.93%; flat +35.3/+6.4 ps; SLVT 6.4%; spares 1.94% and 20.73 um; every own check passed
+eco2-06,hagg_eco2,final,3.2,0,7.1,0,0,82735,6bd81c6,"on top1200-15: the same 13 spares; write_hit_ctrl _26273_ and CTRL decode net4134 have no copy below M6; V4 to M6 changed (new VIA45 and VIA56 on both nets); sign-off frozen failed; stopped"
+eco2-07,hagg_eco2,final,3.2,0,7.1,0,0,82735,7cd399b,on top1200-15: new pins of the two nets above M4 routed to a pin over their nearest M2-M4 wire with the nets held and joined after; 30 nets touched; 0 markers; M1-M4 and V1-V3 changed only
+eco2-07,hagg_eco2,signoff,32.1,0,6.4,0,0,82735,7cd399b,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; mean core_clk arrival 352.2 ps; flat +35.2/+6.4 ps; every own check passed

@@ -242,7 +242,7 @@ top1200-13
 
    The worst point is again the middle of a partition, as on release 2.0's top (1.93%), so the
    drop keeps the 0.07 points of margin that release 2.0 had; the plan's fallback, closer M7
-   straps over the partitions, was not run. This is the grade's top.
+   straps over the partitions, was not run. This was the grade's top in release 2.1.
 
    Its sign-off, recorded with ``--record`` (``make signoff-grade SIGNOFF_FLAGS=--record``),
    gave::
@@ -281,6 +281,66 @@ treeprobe-1
    stages give 10 ps later means (403.9 and 376.6 ps), so the probe reads the stage again with
    SS alone, as sign-off does. The 6.7 ps by which top1200-13 misses 390 ps are thus the price of
    the partition's port skew margin (Plan, Clock insertion at the top).
+
+clockprobe-1
+   A second attempt at the insertion, on top1200-13's placement in a scratch folder (script not
+   kept): the partitions' clock pins taken off before the tree as the SRAMs' are, the registers'
+   tree built alone, then each partition pin fed by a BUFx16f from the clock port's net or the root
+   buffer's, at the driver, halfway or at the pin, whichever measured earliest, and the registers'
+   tree delayed by BUFx16f pads at its root until its mean stood 10 ps behind the partitions'
+   insides. The registers alone came out at a mean of 264.4 ps, so the builder's balancing against
+   the partitions is what set the mean. Fed by hand the pins came at 75.8 to 126.6 ps, by their
+   distance from the clock port at (209, 0) um, so the partitions' insides spread over 64 ps
+   (306.8 to 370.6 ps), and one pad brought the registers to 333.5 ps (read with SS alone). Not
+   taken: the partitions would no longer see one clock, and a trunk built by hand would need its
+   own balancing. It showed where the time goes: the trunk that the tree builder makes in LVT
+   reached the pins at 141 to 150 ps at SS, against 76 to 127 ps for a single BUFx16f stage.
+
+top1200-14
+   The tree's root, tree and SRAM clock buffers in SLVT (``flow/hagg_1200/clock.tcl``), on the
+   same placement. The clock stage gave the partitions' pins at 93 to 106 ps and the registers at a
+   mean of 336.2 ps at SS, with 652 tree buffers (663 in LVT) and 5,263 hold buffers (5,230).
+   Global route read setup +7.9 ps after repair, detailed routing ended with no marker after 3
+   minutes, and the flow's final stage read setup +3.2 ps and hold +7.1 ps. Sign-off's timing,
+   power and drop checks alone (``--only timing,power,ir``) passed slack (setup +31.9 ps at SS,
+   hold +6.4 ps at FF) but failed one slew::
+
+      fail slew/func/SS: 1 pins over; worst _27379_/A 0.3606 ns (at most 0.32)
+
+   The eco stage's repair had split that net with a BUFx2 at (437, 39) um, beside the first spill
+   bank, and the router led its 73 um branch to (510, 36) um round the bank, where every signal
+   layer is closed: 37 fF of wire, and 392 ps of slew at SS in the flow's own final report.
+
+treeprobe-2
+   ``make tree-probe`` with the SLVT tree: 336.2 ps with the spared partition's views and 337.4
+   ps with release 1.0's, so with the faster trunk the partitions' longer insertion no longer sets
+   the registers' mean.
+
+top1200-15
+   top1200-14 with a round of repair on the routed wires after the eco stage
+   (``flow/hagg_1200/mend.tcl``), which repaired the one miss and routed it with no marker::
+
+      mend: 1 slew and load misses on the routed wires
+      mend: 0 router markers
+      mend: 0 slew and load misses after the round
+
+   Its sign-off, recorded with ``--record`` (``make signoff-grade SIGNOFF_FLAGS=--record``), gave::
+
+      port_skew/func/SS/core_clk pass 0.0072464 ns (at most 0.04165), u_merge.g_receive[1].u_receive.g_slot[0].stored[41]$_DFF_P_/CLK at 0.3594, mean 0.3522
+      setup/func/SS 0.031403 ns; hold/func/FF 0.006364 ns
+      drop/VDD 1.9316 % (at most 2), 13.5 mV at u_bucket1 (160.92, 95.004)
+      SIGNOFF PASS hagg_1200: 31 passed; not applicable: antenna, rebuilt, record
+
+   and every own check passed: floorplan and scan targets, SLVT 6.4% of both levels' logic,
+   spares (720 in 40 clusters, 1.94% of 37,084 logic cells, farthest row point 20.73 um from a
+   cluster), scan shift through 32 chains, the four-state check, flat timing with the partition
+   (setup +35.3 ps at SS, hold +6.4 ps at FF), the drop at every partition pin (worst 1.51% with
+   the partition's own), insert latency (5 cycles) and the count overflow run. The mean
+   ``core_clk`` arrival at SS is 352.2 ps, 37.8 ps inside the plan's 390 ps and 44.5 ps earlier
+   than top1200-13; port skew fell from 23.7 to 7.2 ps, and hold at FF rose from +1.0 to +6.4 ps.
+   This is the grade's top. Its layout is ``hagg_1200.png`` (``flow/lib/picture.tcl``) and, with
+   its 800 spare and tie cells in green, ``hagg_1200_spares.png`` (``flow/lib/spare_picture.tcl``);
+   the sign-off excerpt is ``signoff/hagg_1200.txt``.
 
 The floorplan check now counts the spares apart (``scripts/check_floorplan.py``); its fault cases
 (``tests/cases/bad_floorplan/run_cases.py``) were run on the spared partition's placed DEF, and
@@ -322,8 +382,10 @@ Where the top stands
 Seven layouts of the spared top with timing-driven placement (top1200-04 to -10) left between 6
 and 22 markers at the west edge of the first spill bank. The placement study found the cause in
 the placement of ``u_merge`` and ``u_output``, and both layouts that keep them west of the bank
-routed clean at the first attempt. The grade's top is top1200-13, placed by wire length with the
-closer M5 straps of its grid; its sign-off is in ``signoff.csv`` and ``signoff/hagg_1200.txt``.
+routed clean at the first attempt. Release 2.1's top is top1200-13, placed by wire length with the
+closer M5 straps of its grid. The grade's top since is top1200-15, the same placement with the
+clock tree in SLVT and a round of repair on its routed wires; its sign-off is in ``signoff.csv``
+and ``signoff/hagg_1200.txt``.
 
 ECO 2's mapping (``scripts/eco2_map.py``) was run on the globally routed netlist of top1200-04,
 whose spares are placed as in every top run above. It found ``write_hit_ctrl``, the core reset
