@@ -379,3 +379,91 @@ which holds five of them and which the first two draws had missed, was drawn by 
         232.578     14.040 spare_c16_or2_1: window 23,1 covered by 4 of 7 draws
         257.526     14.040 spare_c35_or2_0: window 25,1 covered by 6 of 7 draws
         258.714     14.040 spare_c35_or2_1: window 26,1 covered by 5 of 7 draws
+
+
+DRC draws of release 2.2's grade tops
+-------------------------------------
+
+Release 2.2's grade top (run top1200-15, the tree in SLVT) and its ECO 2 top (eco2-07) have the
+same 840 windows. The draws were made on::
+
+   build/hagg_1200/final/hagg.gds
+   sha256 b94c942714b5386bf6aa1993ae9eb7c37d9a751600fc2646cfbb1cb5f80878b0
+   build/hagg_eco2/final/hagg.gds
+   sha256 7e80a5781896c79a2c7cdae2958c7ef90735fd9e5ec4f0b9a39d7a62b9724bc9
+
+The default draw of each is that of its recorded sign-off run; further seeds ran with ``--only
+drc`` beside the sign-off and release runs, at the lowest scheduling priority during the release.
+The top has the default draw and seeds 2 to 4, and ECO 2's top the default draw and seeds 2 and 3; seeds 5 to 7 of the top and 4 to 7 of ECO 2's did not finish before this record and are not counted. Every counted draw passed with no judged marker.
+
+.. table:: DRC draws of release 2.2's grade tops (seconds into each run when its drc check passed)
+
+   ===========================  =======  ==============  =============  =======
+   Draw                         Windows  Judged markers  Stock markers  Seconds
+   ===========================  =======  ==============  =============  =======
+   hagg_1200 default                168               0         395849     4461
+   hagg_1200 seed 2                 168               0         392334     2764
+   hagg_1200 seed 3                 168               0         386784     2756
+   hagg_1200 seed 4                 168               0         388684     2725
+   hagg_eco2 default                168               0         395851     4412
+   hagg_eco2 seed 2                 168               0         392332     2717
+   hagg_eco2 seed 3                 168               0         386784     2534
+   ===========================  =======  ==============  =============  =======
+
+The top's 4 draws cover 277 of the 840 windows (33.0%), 275 of the 700 that touch the die,
+against 95%; ECO 2's 3 cover 253 (30.1%), 252 of the 700 (``scripts/drc_coverage.py``). The
+count of draws that covered each window of the top, row 0 at the bottom (``.`` for none)::
+
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 1..................1.....1.......1........              
+      13 .1...11...1.............1.........1.......              
+      12 ......1...1...............................              
+      11 ....................1.............1...1...              
+      10 .......1...............1......1....1.1..1.              
+       9 ..1..1......................1.1...........              
+       8 .............................1............              
+       7 .........1.1..............................              
+       6 ..................1...........1.1.........              
+       5 .1.........................1.............2              
+       4 22122343434434443433444421433243223233444431234.1131.1..
+       3 4323224242224244321.42324123312311.32333343234213.331.1.
+       2 311.1242331233443224224132212232222141443442332.4.21111.
+       1 12311432.23213213242424344232.422341..323323444342.2.1..
+       0 ....2231.2343..232333122443222..111.1..2433233431.1.....
+
+and of ECO 2's top::
+
+         0         1         2         3         4         5     
+         01234567890123456789012345678901234567890123456789012345
+      14 1..................1.....1.......1........              
+      13 .1...11...1.............1.........1.......              
+      12 ......1...................................              
+      11 ..................................1...1...              
+      10 .......1...............1......1.........1.              
+       9 ..1..1......................1.............              
+       8 .............................1............              
+       7 .........1.1..............................              
+       6 ..................1.......................              
+       5 .1.......................................2              
+       4 21121232323323332333333321322232112222333321223.1.21....
+       3 331212313212323332..32313.233122.1.22223232123112.231.1.
+       2 211..13232.222332123213132111131211131332332221.3.11.11.
+       1 1231.322.222122.3232313233122.32123...212212333232.2.1..
+       0 ....1221.2333..121223122333212...1..1..132222232........
+
+The 13 spares that ECO 2 took, and the draws of ECO 2's top that covered their windows::
+
+        250.560     37.530 spare_c09_and2_0: window 25,3 not covered
+        248.562     38.340 spare_c09_flop_0: window 25,3 not covered
+        247.536     37.260 spare_c09_inv_0: window 24,3 covered by 3 of 3 draws
+        248.562     37.260 spare_c09_inv_1: window 25,3 not covered
+        248.562     38.070 spare_c09_oai22_0: window 25,3 not covered
+        247.320     38.070 spare_c09_or2_0: window 24,3 covered by 3 of 3 draws
+        248.562     37.800 spare_c09_or2_1: window 25,3 not covered
+        234.522     13.500 spare_c16_nand2_0: window 23,1 covered by 2 of 3 draws
+        233.334     14.040 spare_c16_nor2_1: window 23,1 covered by 2 of 3 draws
+        231.876     13.500 spare_c16_or2_0: window 23,1 covered by 2 of 3 draws
+        232.794     14.040 spare_c16_or2_1: window 23,1 covered by 2 of 3 draws
+        257.526     14.040 spare_c35_or2_0: window 25,1 covered by 3 of 3 draws
+        258.714     14.040 spare_c35_or2_1: window 26,1 covered by 1 of 3 draws
