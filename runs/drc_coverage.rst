@@ -394,7 +394,7 @@ same 840 windows. The draws were made on::
 
 The default draw of each is that of its recorded sign-off run; further seeds ran with ``--only
 drc`` beside the sign-off and release runs, at the lowest scheduling priority during the release.
-The top has the default draw and seeds 2 to 4, and ECO 2's top the default draw and seeds 2 and 3; seeds 5 to 7 of the top and 4 to 7 of ECO 2's did not finish before this record and are not counted. Every counted draw passed with no judged marker.
+The top has the default draw and seeds 2 to 5, and ECO 2's top the default draw and seeds 2 and 3; the later seeds of each did not finish before this record and are not counted. Every counted draw passed with no judged marker.
 
 .. table:: DRC draws of release 2.2's grade tops (seconds into each run when its drc check passed)
 
@@ -405,32 +405,33 @@ The top has the default draw and seeds 2 to 4, and ECO 2's top the default draw 
    hagg_1200 seed 2                 168               0         392334     2764
    hagg_1200 seed 3                 168               0         386784     2756
    hagg_1200 seed 4                 168               0         388684     2725
+   hagg_1200 seed 5                 168               0         393105     2562
    hagg_eco2 default                168               0         395851     4412
    hagg_eco2 seed 2                 168               0         392332     2717
    hagg_eco2 seed 3                 168               0         386784     2534
    ===========================  =======  ==============  =============  =======
 
-The top's 4 draws cover 277 of the 840 windows (33.0%), 275 of the 700 that touch the die,
+The top's 5 draws cover 298 of the 840 windows (35.5%), 296 of the 700 that touch the die,
 against 95%; ECO 2's 3 cover 253 (30.1%), 252 of the 700 (``scripts/drc_coverage.py``). The
 count of draws that covered each window of the top, row 0 at the bottom (``.`` for none)::
 
          0         1         2         3         4         5     
          01234567890123456789012345678901234567890123456789012345
-      14 1..................1.....1.......1........              
+      14 2.....1............1.....11......1........              
       13 .1...11...1.............1.........1.......              
-      12 ......1...1...............................              
-      11 ....................1.............1...1...              
+      12 ......1..11...............................              
+      11 ...............1....1.............11..1...              
       10 .......1...............1......1....1.1..1.              
-       9 ..1..1......................1.1...........              
+       9 ..1..1........1.............1.1..1..1.....              
        8 .............................1............              
-       7 .........1.1..............................              
-       6 ..................1...........1.1.........              
+       7 .........1.1.......................1.....1              
+       6 ...............1..1...........1.1.1.......              
        5 .1.........................1.............2              
-       4 22122343434434443433444421433243223233444431234.1131.1..
-       3 4323224242224244321.42324123312311.32333343234213.331.1.
-       2 311.1242331233443224224132212232222141443442332.4.21111.
-       1 12311432.23213213242424344232.422341..323323444342.2.1..
-       0 ....2231.2343..232333122443222..111.1..2433233431.1.....
+       4 22233354545545553543555432543254234344555542244.2132.2..
+       3 4324235342325245431153324234422421.43444454344314.441.11
+       2 3221135333233454422532513332234233324155455334215.21111.
+       1 12421443.243142142435253553321422352..423434545452.2.1..
+       0 .11.2342.23441.242444233454322..11111..2443244542.1.....
 
 and of ECO 2's top::
 
