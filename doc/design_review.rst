@@ -251,7 +251,7 @@ Each fault below was found by working a concrete case through the plan before de
      - ECO 2: one DRC draw checks about a fifth of the windows that hold a changed net.
      - moderate
      - The ECO top gets the default draw and seeds 2 to 7, recorded with the windows that hold a changed net.
-     - Met for release 2.1's ECO 2 top (eco2-05): the default draw and seeds 2 to 7 ran (39.3% of its windows, no judged marker), and every window that holds a taken spare was drawn, window (25,3) by three of the seven (runs, DRC coverage of the partition and the tops). Not yet met for release 2.2's (eco2-07): the default draw and seeds 2 and 3 ran (30.1%, no judged marker), and window (25,3), with five of the taken spares, is not yet drawn. The coverage of the whole die stays short of 95% (``signoff/pending``)
+     - Met for release 2.1's ECO 2 top (eco2-05): the default draw and seeds 2 to 7 ran (39.3% of its windows, no judged marker), and every window that holds a taken spare was drawn, window (25,3) by three of the seven (runs, DRC coverage of the partition and the tops). Not yet met for the ECO 2 top since release 2.1 (eco2-07): the default draw and seeds 2 and 3 ran (30.1%, no judged marker), and window (25,3), with five of the taken spares, is not yet drawn. The coverage of the whole die stays short of 95% (``signoff/pending``)
    * - X8
      - ECO 2: the spare report would count taken spares as free, or fail a cluster that lost its flop.
      - moderate

@@ -281,7 +281,7 @@ Partition
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster bin. It has the same outline, pins, pin order, layers, grid, supply pins and bump positions as the 1.06 GHz block, and release 1.2's function (ECO 1's counters included) with one addition, ``CTRL.sweep_hold`` (Interface, Sweep hold). From release 2.1 both of its levels are laid out again at 833 ps with spare cells in their base layers (Plan, Spare cells): the partition is run bucket1200-e, which keeps the partition's outline and pins, and the top handed off is ECO 2's, made in metal alone on the spared top. From release 2.2 that top is run eco2-07 on top1200-15, whose clock tree is built in SLVT (Plan, Clock insertion at the top); release 2.1's was eco2-05 on top1200-13. ECO 2 added no cell, moved none, and changed only M1 to M4 and V1 to V3; the other masks, the pins and the outline are those of top1200-15, as sign-off's frozen check held (Plan, ECO 2). Everything in the sections above holds for the grade except the figures below and the partition's spare cells, which are tied off and unconnected at their outputs until a later change in metal takes them.
+The 1.2 GHz grade is an alternative to the 1.06 GHz block for the chip's faster bin. It has the same outline, pins, pin order, layers, grid, supply pins and bump positions as the 1.06 GHz block, and release 1.2's function (ECO 1's counters included) with one addition, ``CTRL.sweep_hold`` (Interface, Sweep hold). From release 2.1 both of its levels are laid out again at 833 ps with spare cells in their base layers (Plan, Spare cells): the partition is run bucket1200-e, which keeps the partition's outline and pins, and the top handed off is ECO 2's, made in metal alone on the spared top. Since release 2.1 that top is run eco2-07 on top1200-15, whose clock tree is built in SLVT (Plan, Clock insertion at the top), signed off but not yet released; release 2.1's is eco2-05 on top1200-13. ECO 2 added no cell, moved none, and changed only M1 to M4 and V1 to V3; the other masks, the pins and the outline are those of top1200-15, as sign-off's frozen check held (Plan, ECO 2). Everything in the sections above holds for the grade except the figures below and the partition's spare cells, which are tied off and unconnected at their outputs until a later change in metal takes them.
 
 ``make handoff`` writes the grade's views to ``build/handoff_1200``, with a manifest that names the grade, the period, the layout runs, the ECO that made the top, the database it started from and the masks it changed. Both grades' views carry the cell names ``hagg`` and ``hagg_bucket`` with different contents, so a chip takes the views of one grade, and the two must not be loaded into one library.
 

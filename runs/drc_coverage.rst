@@ -381,10 +381,10 @@ which holds five of them and which the first two draws had missed, was drawn by 
         258.714     14.040 spare_c35_or2_1: window 26,1 covered by 5 of 7 draws
 
 
-DRC draws of release 2.2's grade tops
--------------------------------------
+DRC draws of the grade tops since release 2.1
+---------------------------------------------
 
-Release 2.2's grade top (run top1200-15, the tree in SLVT) and its ECO 2 top (eco2-07) have the
+The grade top since release 2.1 (run top1200-15, the tree in SLVT) and its ECO 2 top (eco2-07) have the
 same 840 windows. The draws were made on::
 
    build/hagg_1200/final/hagg.gds
@@ -396,7 +396,7 @@ The default draw of each is that of its recorded sign-off run; further seeds ran
 drc`` beside the sign-off and release runs, at the lowest scheduling priority during the release.
 The top has the default draw and seeds 2 to 5, and ECO 2's top the default draw and seeds 2 and 3; the later seeds of each did not finish before this record and are not counted. Every counted draw passed with no judged marker.
 
-.. table:: DRC draws of release 2.2's grade tops (seconds into each run when its drc check passed)
+.. table:: DRC draws of the grade tops since release 2.1 (seconds into each run when its drc check passed)
 
    ===========================  =======  ==============  =============  =======
    Draw                         Windows  Judged markers  Stock markers  Seconds

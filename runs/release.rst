@@ -1,3 +1,18 @@
+Release 2.2, not cut
+====================
+
+Release 2.2 would hand off the grade with its top's clock tree in SLVT (top1200-15, ECO 2 on it as
+eco2-07), both signed off with ``--record``. Two clean starts of ``make -j4 signoff RUN=release-2.2
+SIGNOFF_FLAGS=--release`` were made, neither to its end:
+
+* release-2.2-a, at a commit amended before it landed, was stopped by hand two minutes in, since
+  that commit did not yet hold ECO 2's recorded figures, against which ``record`` compares.
+* release-2.2-b, at b516b61, gave SIGNOFF PASS with ``--release`` for ``hagg_bucket`` (29 checks)
+  and ``hagg_bucket_1200`` (29), and was stopped after 2 h 5 min while the four tops' sign-offs
+  were past their gate-level simulation, at the end of this work. Nothing of it failed.
+
+Release 2.1 below stays the current release.
+
 Release 2.1
 ===========
 

@@ -81,3 +81,5 @@ top1200-15,hagg_1200,signoff,31.4,0,6.4,0,0,82735,6bd81c6,SIGNOFF PASS recorded 
 eco2-06,hagg_eco2,final,3.2,0,7.1,0,0,82735,6bd81c6,"on top1200-15: the same 13 spares; write_hit_ctrl _26273_ and CTRL decode net4134 have no copy below M6; V4 to M6 changed (new VIA45 and VIA56 on both nets); sign-off frozen failed; stopped"
 eco2-07,hagg_eco2,final,3.2,0,7.1,0,0,82735,7cd399b,on top1200-15: new pins of the two nets above M4 routed to a pin over their nearest M2-M4 wire with the nets held and joined after; 30 nets touched; 0 markers; M1-M4 and V1-V3 changed only
 eco2-07,hagg_eco2,signoff,32.1,0,6.4,0,0,82735,7cd399b,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; mean core_clk arrival 352.2 ps; flat +35.2/+6.4 ps; every own check passed
+release-2.2-a,all,signoff,,,,,,82735,55e7f49,clean checkout: stopped by hand after 2 minutes; the commit (amended before landing) lacked ECO 2's recorded figures that the release's record check compares
+release-2.2-b,all,signoff,,,,,,82735,b516b61,clean checkout: hagg_bucket and hagg_bucket_1200 SIGNOFF PASS with --release; stopped unfinished after 2 h 5 min at the end of this work while the four tops were signing off
