@@ -586,6 +586,235 @@ signoff-eco2: signoff-bucket-1200 eco2 $(ECO2_LATENCY) $(ECO2)/reports/changed_l
 	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_eco2 OVERFLOW_RTL="$(ECO2_RTL)" \
 	  OVERFLOW_BENCH="$(patsubst tb/%,$(ECO2)/src/tb/%,$(BENCH_FILES))"
 
+# ECO 3: the reset mend, on the hand-off top of each grade (Plan, ECO 3). Its RTL and bench
+# changes are patches, applied after those of the top that it starts from.
+ECO3_PATCHES := eco3/rtl.patch eco3/bench.patch
+ECO3_RTL_PATCHES := eco/rtl.patch eco3/rtl.patch
+ECO3G_RTL_PATCHES := eco/rtl.patch $(GRADE_PATCHES) eco2/rtl.patch eco3/rtl.patch
+ECO3_SPARE_LIBS := $(SS_LIBS)
+
+# patched sources: $(1) folder, $(2) patches in order
+define eco3_src_rule
+$(1)/src.stamp: $(TOP_RTL) $(wildcard tb/*.sv) $(2) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+$(1)/src/ready: $(1)/src.stamp
+	@echo "eco3: patched sources in $(1)/src"
+	@rm -rf $(1)/src && mkdir -p $(1)/src
+	@cp -r rtl tb $(1)/src/
+	@$(foreach patch,$(2),patch -s -p1 -d $(1)/src < $(patch);)
+	@touch $$@
+endef
+
+# views and plain SDC of an ECO's top: $(1) block, $(2) its func SDC, $(3) its shift SDC, $(4) inputs
+define eco3_views_rule
+$(BUILD)/$(1)/abstract/views.stamp: $(BUILD)/$(1)/final.odb flow/lib/abstract.tcl flow/lib/abstract_lef.tcl \
+    $(2) constraints/margins.sdc $(4) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/abstract/hagg.lef $(BUILD)/$(1)/abstract/hagg_ss.lib &: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=SS,_ss)
+$(BUILD)/$(1)/abstract/hagg_ff.lib: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=FF,_ff)
+$(BUILD)/$(1)/abstract/hagg_tt.lib: $(BUILD)/$(1)/abstract/views.stamp
+	@$$(call layout,$(1),abstract,CORNER=TT,_tt)
+$(BUILD)/$(1)/final/sdc_func.stamp: $(BUILD)/$(1)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl $(2) \
+    constraints/margins.sdc $(4) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/final/sdc_shift.stamp: $(BUILD)/$(1)/final.odb flow/lib/mode_sdc.tcl flow/lib/sdc_check.tcl $(3) \
+    constraints/margins.sdc $(4) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/final/hagg_func.sdc: $(BUILD)/$(1)/final/sdc_func.stamp
+	@$$(call eco3_mode_sdc,$(1),func,$(2))
+$(BUILD)/$(1)/final/hagg_shift.sdc: $(BUILD)/$(1)/final/sdc_shift.stamp
+	@$$(call eco3_mode_sdc,$(1),shift,$(3))
+endef
+# $(1) block, $(2) mode, $(3) the project's SDC of that mode
+eco3_mode_sdc = $(call layout,$(1),mode_sdc,MODE=$(2),_$(2)); \
+  $(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=project SDC=$(3),_$(2)_project); \
+  $(call layout,$(1),sdc_check,MODE=$(2) SDC_ROLE=handoff SDC=$(BUILD)/$(1)/final/hagg_$(2).sdc,_$(2)_handoff); \
+  cmp -s $(BUILD)/$(1)/reports/sdc_$(2)_project.rpt $(BUILD)/$(1)/reports/sdc_$(2)_handoff.rpt \
+    || { diff $(BUILD)/$(1)/reports/sdc_$(2)_{project,handoff}.rpt | head -20; \
+         echo "$(BUILD)/$(1)/final/hagg_$(2).sdc: slack differs from that under $(3)"; exit 1; }
+
+# 1.06 GHz: new cells on ECO 1's routed top
+ECO3 := $(BUILD)/hagg_eco3
+ECO3_CHAIN := $(ECO1_PATCHES) $(ECO3_PATCHES)
+ECO3_RTL := $(patsubst rtl/%,$(ECO3)/src/rtl/%,$(TOP_RTL))
+hagg_eco3_LEFS := $(hagg_LEFS)
+hagg_eco3_LIBS_SS := $(hagg_LIBS_SS)
+hagg_eco3_LIBS_FF := $(hagg_LIBS_FF)
+hagg_eco3_LIBS_TT := $(hagg_LIBS_TT)
+top_of_hagg_eco3 := hagg
+ECO3_LIB := $(LAYOUT_LIB) flow/hagg_eco3/setup.tcl flow/hagg/setup.tcl constraints/hagg_eco3_func.sdc \
+  constraints/hagg_func.sdc $(hagg_VIEWS)
+$(eval $(call eco3_src_rule,$(ECO3),$(ECO3_CHAIN)))
+
+.PHONY: eco3 eco3-1200 eco3-src eco3-1200-src
+eco3-src: $(ECO3)/src/ready
+eco3: $(ECO3)/synth/hagg.v $(ECO3)/final/hagg.gds $(addprefix $(ECO3)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib) \
+  $(MODES:%=$(ECO3)/final/hagg_%.sdc) $(ECO3)/final/hagg.png
+
+$(ECO3)/synth.stamp: $(TOP_RTL) $(ECO3_RTL_PATCHES) constraints/hagg_func.sdc constraints/margins.sdc tools/synth.tcl \
+    $(KIT_STAMP) $(BUCKET_LIB_SS) $(ECO3)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO3)/src/ready,$^),$(LAYOUT_SETTINGS))
+$(ECO3)/synth/hagg.v: $(ECO3)/synth.stamp
+	@$(call synthesize_in,hagg,$(ECO3_RTL),constraints/hagg_func.sdc,SYNTH_BLOCK_LIBS=$(BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(ECO3)/synth)
+
+$(ECO3)/patch.tcl: $(ECO1)/final.odb scripts/eco3_map.py scripts/eco2_map.py
+	@mkdir -p $(ECO3)/reports
+	python3 scripts/eco3_map.py --netlist $(ECO1)/final/hagg.v --def $(ECO1)/final/hagg.def --lib $(SS_LIBS) \
+	  --chains $(ECO1)/reports/scan_chains.rpt --chains-out $(ECO3)/reports/scan_chains.rpt \
+	  --tcl $@ --report $(ECO3)/reports/patch.rpt
+
+# the edit to global route, then ECO 1's held route and repair, and the top's final stage
+$(ECO3)/groute.stamp: $(ECO1)/final.odb $(ECO3)/patch.tcl flow/hagg_eco3/edit.tcl flow/lib/timing_report.tcl \
+    $(ECO3_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3)/groute.odb: $(ECO3)/groute.stamp
+	@$(call layout_script,hagg_eco3,flow/hagg_eco3/edit.tcl,edit)
+	@grep -hE "^eco: [0-9]" $(ECO3)/logs/edit.log
+$(ECO3)/route.stamp: $(ECO3)/groute.odb flow/hagg_eco1/route.tcl flow/hagg_eco1/held_route.tcl $(ECO3_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3)/route.odb: $(ECO3)/route.stamp
+	@$(call layout_script,hagg_eco3,flow/hagg_eco1/route.tcl,route)
+	@grep -hE "^route: " $(ECO3)/logs/route.log
+$(ECO3)/eco.stamp: $(ECO3)/route.odb flow/hagg_eco1/eco_stage.tcl flow/hagg_eco1/eco.tcl flow/hagg_eco1/held_route.tcl \
+    flow/lib/timing_report.tcl $(ECO3_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3)/eco.odb: $(ECO3)/eco.stamp
+	@$(call layout_script,hagg_eco3,flow/hagg_eco1/eco_stage.tcl,eco)
+	@grep -hE "^eco: [0-9]|^eco: round" $(ECO3)/logs/eco.log
+	@grep -hE "^(worst slack|tns)" $(ECO3)/reports/eco_timing.rpt 2>/dev/null || true
+$(ECO3)/final.stamp: $(ECO3)/eco.odb flow/lib/final.tcl flow/lib/timing_report.tcl constraints/hagg_eco3_shift.sdc constraints/hagg_shift.sdc \
+    constraints/margins.sdc $(ECO3_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3)/final.odb: $(ECO3)/final.stamp
+	@$(call layout,hagg_eco3,final)
+	@grep -hE "^(worst slack|tns)" $(ECO3)/reports/final_timing.rpt 2>/dev/null || true
+.PHONY: hagg_eco3-groute hagg_eco3-route hagg_eco3-eco
+hagg_eco3-groute: $(ECO3)/groute.odb
+hagg_eco3-route: $(ECO3)/route.odb
+hagg_eco3-eco: $(ECO3)/eco.odb
+
+$(eval $(call eco3_views_rule,hagg_eco3,constraints/hagg_eco3_func.sdc,constraints/hagg_eco3_shift.sdc,$(ECO3_LIB)))
+$(eval $(call gds_rule,hagg_eco3,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
+
+ECO3_LATENCY := $(BUILD)/checks/insert_latency_eco3.json
+$(BUILD)/checks/insert_latency_eco3.stamp: $(TOP_RTL) $(ECO3_RTL_PATCHES) $(wildcard macros/*.sv) scripts/insert_latency.py \
+    scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py $(KIT_STAMP) $(ECO3)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO3)/src/ready,$^))
+$(ECO3_LATENCY): $(BUILD)/checks/insert_latency_eco3.stamp
+	python3 scripts/insert_latency.py --rtl $(ECO3)/src/rtl --work $(BUILD)/checks/insert_latency_eco3 --result $@
+
+signoff-eco3: signoff-bucket eco3 $(ECO3_LATENCY)
+	python3 scripts/power_sources.py $(ECO3)/final/hagg.def -o $(BUILD)/signoff/hagg_eco3_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_eco3_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of ECO 3's top"; exit 1; }
+	$(call signoff_run,hagg_eco3)
+	python3 scripts/check_floorplan.py $(ECO3)/groute.def --settings flow/hagg/setup.tcl \
+	  --chains $(ECO3)/reports/scan_chains.rpt
+	python3 scripts/vt_share.py $(ECO3)/final/hagg.def $(BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg --netlist $(ECO3)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --chains $(ECO3)/reports/scan_chains.rpt --partition-chains $(BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg_eco3
+	scripts/xprop_check --netlist $(ECO3)/final/hagg.v --netlist $(BUCKET)/final/hagg_bucket.v \
+	  --work $(BUILD)/checks/xprop_eco3
+	FLAT_REPORTS=$(BUILD)/checks/flat_timing_eco3 FLAT_CONSTRAINTS=constraints/hagg_eco3 \
+	  FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_eco3/layout/final.v \
+	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_eco3/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_eco3/parasitics/FF.spef $(flat_timing)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(ECO3)/final.odb PIN_IR_CONFIG=signoff/hagg_eco3.toml \
+	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_eco3 PIN_IR=$(BUILD)/checks/pin_ir_eco3
+	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_eco3 OVERFLOW_RTL="$(ECO3_RTL)" \
+	  OVERFLOW_BENCH="$(patsubst tb/%,$(ECO3)/src/tb/%,$(BENCH_FILES))"
+
+# 1.2 GHz: spare cells of ECO 2's routed top, in metal alone
+ECO3G := $(BUILD)/hagg_eco3_1200
+ECO3G_CHAIN := $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)
+ECO3G_RTL := $(patsubst rtl/%,$(ECO3G)/src/rtl/%,$(TOP_RTL))
+hagg_eco3_1200_LEFS := $(hagg_1200_LEFS)
+hagg_eco3_1200_LIBS_SS := $(hagg_1200_LIBS_SS)
+hagg_eco3_1200_LIBS_FF := $(hagg_1200_LIBS_FF)
+hagg_eco3_1200_LIBS_TT := $(hagg_1200_LIBS_TT)
+top_of_hagg_eco3_1200 := hagg
+ECO3G_LIB := $(LAYOUT_LIB) flow/hagg_eco3_1200/setup.tcl flow/hagg_1200/setup.tcl flow/hagg/setup.tcl \
+  constraints/hagg_eco3_1200_func.sdc constraints/hagg_1200_func.sdc $(hagg_1200_VIEWS)
+$(eval $(call eco3_src_rule,$(ECO3G),$(ECO3G_CHAIN)))
+
+eco3-1200-src: $(ECO3G)/src/ready
+eco3-1200: $(ECO3G)/synth/hagg.v $(ECO3G)/final/hagg.gds $(addprefix $(ECO3G)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib) \
+  $(MODES:%=$(ECO3G)/final/hagg_%.sdc) $(ECO3G)/final/hagg.png $(ECO3G)/final/region.png
+
+$(ECO3G)/synth.stamp: $(TOP_RTL) $(ECO3G_RTL_PATCHES) constraints/hagg_1200_func.sdc constraints/margins.sdc tools/synth.tcl \
+    $(KIT_STAMP) $(G_BUCKET_LIB_SS) $(ECO3G)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO3G)/src/ready,$^),$(LAYOUT_SETTINGS))
+$(ECO3G)/synth/hagg.v: $(ECO3G)/synth.stamp
+	@$(call synthesize_in,hagg,$(ECO3G_RTL),constraints/hagg_1200_func.sdc,SYNTH_BLOCK_LIBS=$(G_BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(ECO3G)/synth)
+
+# The router found no access to the output of the AND2 of cluster 33, by the south edge, among
+# the held wires (run eco3g-02).
+ECO3G_EXCLUDED := spare_c33_and2_0
+$(ECO3G)/patch.tcl: $(ECO2)/final.odb scripts/eco3_map.py scripts/eco2_map.py
+	@mkdir -p $(ECO3G)/reports
+	python3 scripts/eco3_map.py --spares --netlist $(ECO2)/final/hagg.v --def $(ECO2)/final/hagg.def --lib $(SS_LIBS) \
+	  --max-distance 60 --max-layer 7 --exclude $(ECO3G_EXCLUDED) --tcl $@ --report $(ECO3G)/reports/patch.rpt
+
+# the edit and its route on the signal layers, by ECO 2's method; then the top's final stage
+$(ECO3G)/eco.stamp: $(ECO2)/final.odb $(ECO3G)/patch.tcl flow/hagg_eco2/edit.tcl flow/hagg_eco1/held_route.tcl \
+    flow/lib/timing_report.tcl $(ECO3G_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3G)/eco.odb: $(ECO3G)/eco.stamp
+	@$(call layout_script,hagg_eco3_1200,flow/hagg_eco2/edit.tcl,eco)
+	@grep -hE "^eco: " $(ECO3G)/logs/eco.log | tail -4
+	@grep -hE "^(worst slack|tns)" $(ECO3G)/reports/eco_timing.rpt 2>/dev/null || true
+$(ECO3G)/final.stamp: $(ECO3G)/eco.odb flow/lib/final.tcl flow/lib/timing_report.tcl constraints/hagg_eco3_1200_shift.sdc constraints/hagg_1200_shift.sdc \
+    constraints/margins.sdc $(ECO3G_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS))
+$(ECO3G)/final.odb: $(ECO3G)/final.stamp
+	@$(call layout,hagg_eco3_1200,final)
+	@grep -hE "^(worst slack|tns)" $(ECO3G)/reports/final_timing.rpt 2>/dev/null || true
+
+$(eval $(call eco3_views_rule,hagg_eco3_1200,constraints/hagg_eco3_1200_func.sdc,constraints/hagg_eco3_1200_shift.sdc,$(ECO3G_LIB)))
+$(eval $(call gds_rule,hagg_eco3_1200,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
+$(ECO3G)/final/region.png: $(ECO3G)/final.odb $(ECO3G)/patch.tcl flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
+	@$(call spare_picture,$(ECO3G)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO3G)/patch.tcl,$(G_BUCKET_LEF))
+
+ECO3G_LATENCY := $(BUILD)/checks/insert_latency_eco3_1200.json
+$(BUILD)/checks/insert_latency_eco3_1200.stamp: $(TOP_RTL) $(ECO3G_RTL_PATCHES) $(wildcard macros/*.sv) scripts/insert_latency.py \
+    scripts/insert_latency_tb.sv scripts/hagg_harness.svh scripts/cell_models.py $(KIT_STAMP) $(ECO3G)/src/ready FORCE
+	@$(call stamp,$@,$(filter-out FORCE $(ECO3G)/src/ready,$^))
+$(ECO3G_LATENCY): $(BUILD)/checks/insert_latency_eco3_1200.stamp
+	python3 scripts/insert_latency.py --rtl $(ECO3G)/src/rtl --work $(BUILD)/checks/insert_latency_eco3_1200 --result $@
+
+# the masks that ECO 3 rewrote on the grade, against ECO 2's top
+$(ECO3G)/reports/changed_layers.txt: $(ECO3G)/final.odb $(ECO2)/final.odb scripts/changed_layers.py
+	python3 scripts/changed_layers.py $(ECO2)/final/hagg.def $(ECO3G)/final/hagg.def --lef $(TECH_LEF) \
+	  --out $@ > $(ECO3G)/reports/changed_layers.rpt || { tail -5 $(ECO3G)/reports/changed_layers.rpt; exit 1; }
+	@tail -1 $(ECO3G)/reports/changed_layers.rpt
+
+signoff-eco3-1200: signoff-bucket-1200 eco3-1200 $(ECO3G_LATENCY) $(ECO3G)/reports/changed_layers.txt
+	python3 scripts/power_sources.py $(ECO3G)/final/hagg.def -o $(BUILD)/signoff/hagg_eco3_1200_power.toml
+	@cmp -s $(BUILD)/signoff/hagg_eco3_1200_power.toml signoff/hagg_power.toml || \
+	  { echo "signoff/hagg_power.toml does not match the grid of ECO 3's top of the grade"; exit 1; }
+	$(call signoff_run,hagg_eco3_1200)
+	python3 scripts/vt_share.py $(ECO3G)/final/hagg.def $(G_BUCKET)/final/hagg_bucket.def:4
+	scripts/scan_shift_sim --top hagg --netlist $(ECO3G)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --chains $(G_TOP)/reports/scan_chains.rpt --partition-chains $(G_BUCKET)/reports/scan_chains.rpt \
+	  --work $(BUILD)/checks/scan_shift/hagg_eco3_1200
+	scripts/xprop_check --netlist $(ECO3G)/final/hagg.v --netlist $(G_BUCKET)/final/hagg_bucket.v \
+	  --work $(BUILD)/checks/xprop_eco3_1200
+	FLAT_REPORTS=$(BUILD)/checks/flat_timing_eco3_1200 FLAT_CONSTRAINTS=constraints/hagg_eco3_1200 \
+	  FLAT_TOP_NETLIST=$(BUILD)/signoff/hagg_eco3_1200/layout/final.v \
+	  FLAT_TOP_SPEF_SS=$(BUILD)/signoff/hagg_eco3_1200/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(BUILD)/signoff/hagg_eco3_1200/parasitics/FF.spef \
+	  FLAT_PARTITION_NETLIST=$(BUILD)/signoff/hagg_bucket_1200/layout/final.v \
+	  FLAT_PARTITION_SPEF_SS=$(BUILD)/signoff/hagg_bucket_1200/parasitics/SS.spef \
+	  FLAT_PARTITION_SPEF_FF=$(BUILD)/signoff/hagg_bucket_1200/parasitics/FF.spef $(flat_timing)
+	@$(MAKE) --no-print-directory pin-ir PIN_IR_ODB=$(ECO3G)/final.odb PIN_IR_CONFIG=signoff/hagg_eco3_1200.toml \
+	  PIN_IR_SIGNOFF=$(BUILD)/signoff/hagg_eco3_1200 PIN_IR_PARTITION=$(BUILD)/signoff/hagg_bucket_1200 \
+	  PIN_IR=$(BUILD)/checks/pin_ir_eco3_1200
+	@$(MAKE) --no-print-directory overflow OVERFLOW=$(BUILD)/checks/overflow_eco3_1200 OVERFLOW_RTL="$(ECO3G_RTL)" \
+	  OVERFLOW_BENCH="$(patsubst tb/%,$(ECO3G)/src/tb/%,$(BENCH_FILES))"
+
 # insert latency of the RTL, kept for the hand-off's manifest
 LATENCY := $(BUILD)/checks/insert_latency.json
 $(BUILD)/checks/insert_latency.stamp: $(TOP_RTL) $(wildcard macros/*.sv) scripts/insert_latency.py \
@@ -608,8 +837,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_1200 := $(BUILD)/handoff_1200
 RUN = $(notdir $(realpath $(BUILD)))
 # the recorded layout run of each level that the build makes again
-LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco1-09
-LAYOUT_RUNS_1200 := hagg_bucket bucket1200-e, hagg eco2-07 (ECO 2 on top1200-15)
+LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco3-02 (ECO 3 on eco1-09)
+LAYOUT_RUNS_1200 := hagg_bucket bucket1200-e, hagg eco3g-04 (ECO 3 on eco2-07, ECO 2 on top1200-15)
 # $(1) level, $(2) its folder
 level_files = $(addprefix $(2)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \
   $(addprefix $(2)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
@@ -640,15 +869,15 @@ $(1)/manifest.txt: $(1).stamp
 	  --latency $(6) $(9) --out $(1).new/manifest.txt
 	@mv $(1).new $(1)
 endef
-# The release grade's top is ECO 1's, made on release 1.0's routed top.
-$(eval $(call handoff_rule,$(HANDOFF),$(BUCKET),$(ECO1),hagg_bucket,hagg_eco1,$(ECO1_LATENCY),1.06 GHz$(COMMA) core_clk 943 ps,$(LAYOUT_RUNS),--eco "ECO 1" --start $(TOP)/final.odb,$(TOP)/final.odb))
-# The grade's top is ECO 2's, made on the grade's spared top.
-$(eval $(call handoff_rule,$(HANDOFF_1200),$(G_BUCKET),$(ECO2),hagg_bucket_1200,hagg_eco2,$(ECO2_LATENCY),1.2 GHz$(COMMA) core_clk 833 ps,$(LAYOUT_RUNS_1200),--eco "ECO 2" --start $(G_TOP)/final.odb --masks $(ECO2)/reports/changed_layers.txt,$(G_TOP)/final.odb $(ECO2)/reports/changed_layers.txt))
+# The release grade's top is ECO 3's, made on ECO 1's routed top.
+$(eval $(call handoff_rule,$(HANDOFF),$(BUCKET),$(ECO3),hagg_bucket,hagg_eco3,$(ECO3_LATENCY),1.06 GHz$(COMMA) core_clk 943 ps,$(LAYOUT_RUNS),--eco "ECO 3" --start $(ECO1)/final.odb,$(ECO1)/final.odb))
+# The grade's top is ECO 3's, made on ECO 2's top of the spared grade.
+$(eval $(call handoff_rule,$(HANDOFF_1200),$(G_BUCKET),$(ECO3G),hagg_bucket_1200,hagg_eco3_1200,$(ECO3G_LATENCY),1.2 GHz$(COMMA) core_clk 833 ps,$(LAYOUT_RUNS_1200),--eco "ECO 3" --start $(ECO2)/final.odb --masks $(ECO3G)/reports/changed_layers.txt,$(ECO2)/final.odb $(ECO3G)/reports/changed_layers.txt))
 
-handoff: gds views pictures eco1 grade eco2 $(HANDOFF)/manifest.txt $(HANDOFF_1200)/manifest.txt
+handoff: gds views pictures eco1 grade eco2 eco3 eco3-1200 $(HANDOFF)/manifest.txt $(HANDOFF_1200)/manifest.txt
 
-# Sign-off of release 1.0's levels, ECO 1's top, both levels of the 1.2 GHz grade and ECO 2's top,
-# each with the project's own checks on what it signed off, then the hand-off, which records
+# Sign-off of release 1.0's levels, ECO 1's top, both levels of the 1.2 GHz grade, ECO 2's top and
+# ECO 3's top of each grade, each with the project's own checks on what it signed off, then the hand-off, which records
 # sign-off's figures and so comes after them. A top's run needs its partition's report, and runs
 # of independent configurations may go side by side (make -j), each at SIGNOFF_JOBS threads.
 SIGNOFF_JOBS := 4
@@ -656,8 +885,9 @@ SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
 signoff_run = mkdir -p $(BUILD)/signoff; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/$(1).log
 
-.PHONY: signoff signoff-bucket signoff-top signoff-eco1 signoff-bucket-1200 signoff-grade signoff-eco2
-signoff: signoff-top signoff-eco1 signoff-grade signoff-eco2
+.PHONY: signoff signoff-bucket signoff-top signoff-eco1 signoff-bucket-1200 signoff-grade signoff-eco2 signoff-eco3 \
+  signoff-eco3-1200
+signoff: signoff-top signoff-eco1 signoff-grade signoff-eco2 signoff-eco3 signoff-eco3-1200
 	@$(MAKE) --no-print-directory handoff
 
 signoff-bucket: $(BUCKET)/final/hagg_bucket.gds $(BUCKET)/final/hagg_bucket.png abstract
@@ -708,6 +938,8 @@ excerpts:
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco1.log runs/signoff/hagg_eco1.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_bucket_1200.log runs/signoff/hagg_bucket_1200.txt --build $(BUILD)
 	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_1200.log runs/signoff/hagg_1200.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco3.log runs/signoff/hagg_eco3.txt --build $(BUILD)
+	python3 scripts/signoff_excerpt.py $(BUILD)/signoff/hagg_eco3_1200.log runs/signoff/hagg_eco3_1200.txt --build $(BUILD)
 
 # Static drop of the top's grid at every supply pin shape of the partitions, fed at the points of
 # the top's sign-off configuration and loaded with the power of the sign-off reports. Another top
@@ -789,8 +1021,8 @@ FORCE:
 # model checks of the insert pipeline and the sweep messages (outside CI)
 include model/murphi/model.mk
 
-# continuous integration: model and cases, the bench with coverage and mutants at both levels, ECO 1's
-# and ECO 2's patched benches, the partition through global placement with its floorplan, scan and equivalence
+# continuous integration: model and cases, the bench with coverage and mutants at both levels, the
+# patched benches of ECO 1, ECO 2 and ECO 3 on both grades, the partition through global placement with its floorplan, scan and equivalence
 # checks, and each level's constraints, at 1.06 GHz and at the 1.2 GHz grade, held to the limits
 # before routing
 CI_OUT := $(BUILD)/ci/signoff
@@ -804,6 +1036,9 @@ ci: ci-place
 	signoff run signoff/hagg_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco1
 	$(MAKE) --no-print-directory eco2-src
 	signoff run signoff/hagg_eco2.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco2
+	$(MAKE) --no-print-directory eco3-src eco3-1200-src
+	signoff run signoff/hagg_eco3.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco3
+	signoff run signoff/hagg_eco3_1200.toml --only lock,design,bench -j 4 --out $(CI_OUT)/hagg_eco3_1200
 	signoff run signoff/hagg_bucket.toml --early $(BUCKET)/place.def --out $(CI_OUT)/hagg_bucket.early
 	$(MAKE) --no-print-directory BUILD=$(BUILD)/ci ci-top-netlist
 	signoff run signoff/hagg.toml --early $(BUILD)/ci/hagg/synth/hagg.v --out $(CI_OUT)/hagg.early

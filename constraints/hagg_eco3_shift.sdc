@@ -1,0 +1,1 @@
+source constraints/hagg_shift.sdc
