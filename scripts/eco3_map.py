@@ -82,17 +82,51 @@ def reset_nets(design, prefix):
     # The roots themselves stay out: they drive the trunk of the reset tree, whose timing to the
     # partitions a long branch would cost.
     copies = set()
-    for net in found:
-        copies |= design.copies(net)
     inverted = set()
+    for net in found:
+        same, other = tree_copies(design, net)
+        copies |= same
+        inverted |= other
     for net in complements:
-        inverted |= design.copies(net)
+        same, other = tree_copies(design, net)
+        inverted |= same
+        copies |= other
     roots = set(found) | set(complements)
     copies -= roots
     inverted -= roots
     if not copies and not inverted:
         copies, inverted = set(found), set(complements)
     return sorted(copies), sorted(inverted)
+
+
+def tree_copies(design, root):
+    """every net behind buffers and inverters from a root, as copies and inverted copies"""
+    parity = {root: 0}
+    frontier = [root]
+    while frontier:
+        net = frontier.pop()
+        for name, _pin in design.loads.get(net, []):
+            cell, pins = design.instances[name]
+            info = design.cells.get(cell)
+            if info is None or design.is_register(name):
+                continue
+            inputs = [pin for pin, (direction, _) in info["pins"].items() if direction == "input"]
+            outputs = [pin for pin, (direction, _) in info["pins"].items() if direction == "output"]
+            if len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in pins:
+                continue
+            function = (info["pins"][outputs[0]][1] or "").replace(" ", "")
+            if function == inputs[0]:
+                step = 0
+            elif function in (f"!{inputs[0]}", f"!({inputs[0]})"):
+                step = 1
+            else:
+                continue
+            output = pins[outputs[0]]
+            if output not in parity:
+                parity[output] = parity[net] ^ step
+                frontier.append(output)
+    return ({net for net, value in parity.items() if value == 0},
+            {net for net, value in parity.items() if value == 1})
 
 
 def port_path(design, port):
@@ -243,13 +277,17 @@ def main():
             fail(f"no placed driver of {nets[0]}")
         return min(placed, key=lambda net: math.dist(places[design.driver[net][0]], point))
 
-    # Each gate takes the copy of the reset driven nearest to it, a leaf of the tree as a rule,
-    # and an inverter where that copy is inverted.
+    # Each gate takes the copy of the reset driven nearest to it within a spare's reach, or an
+    # inverter on the nearest inverted copy.
     made = {}
 
     def reset_at(reset, point):
         label, copies, inverted = reset
         net = nearest(copies + inverted, point)
+        if copies:
+            same = nearest(copies, point)
+            if math.dist(places[design.driver[same][0]], point) <= args.max_distance:
+                net = same
         if net in copies:
             return net
         if net not in made:
