@@ -651,7 +651,7 @@ $(eval $(call eco3_src_rule,$(ECO3),$(ECO3_CHAIN)))
 .PHONY: eco3 eco3-1200 eco3-src eco3-1200-src
 eco3-src: $(ECO3)/src/ready
 eco3: $(ECO3)/synth/hagg.v $(ECO3)/final/hagg.gds $(addprefix $(ECO3)/abstract/hagg,.lef _ss.lib _tt.lib _ff.lib) \
-  $(MODES:%=$(ECO3)/final/hagg_%.sdc) $(ECO3)/final/hagg.png
+  $(MODES:%=$(ECO3)/final/hagg_%.sdc) $(ECO3)/final/hagg.png $(ECO3)/final/region.png
 
 $(ECO3)/synth.stamp: $(TOP_RTL) $(ECO3_RTL_PATCHES) constraints/hagg_func.sdc constraints/margins.sdc tools/synth.tcl \
     $(KIT_STAMP) $(BUCKET_LIB_SS) $(ECO3)/src/ready FORCE
@@ -696,6 +696,16 @@ hagg_eco3-route: $(ECO3)/route.odb
 hagg_eco3-eco: $(ECO3)/eco.odb
 
 $(eval $(call eco3_views_rule,hagg_eco3,constraints/hagg_eco3_func.sdc,constraints/hagg_eco3_shift.sdc,$(ECO3_LIB)))
+
+# the strip with the ports and the register port, the new cells picked out
+ECO3_PICTURE_AREA := 0 0 450 50
+$(ECO3)/final/region.png: $(ECO3)/final.odb flow/hagg_eco1/picture.tcl $(BUCKET_LEF)
+	@echo "picture: $@"
+	@rm -f $@
+	@BLOCK_LEFS="$(abspath $(BUCKET_LEF))" PICTURE_DEF=$(ECO3)/final/hagg.def START_CELLS=$(ECO3)/start_cells.txt \
+	  PICTURE_AREA="$(ECO3_PICTURE_AREA)" PICTURE_RESOLUTION=0.18 PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout $(STEP_TIMEOUT) openroad -no_init -gui flow/hagg_eco1/picture.tcl > $(ECO3)/logs/picture.log 2>&1 \
+	  && test -s $@ || { tail -20 $(ECO3)/logs/picture.log; exit 1; }
 $(eval $(call gds_rule,hagg_eco3,$(BUCKET_LEF) $(BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 
 ECO3_LATENCY := $(BUILD)/checks/insert_latency_eco3.json
@@ -751,7 +761,7 @@ $(ECO3G)/synth/hagg.v: $(ECO3G)/synth.stamp
 	@$(call synthesize_in,hagg,$(ECO3G_RTL),constraints/hagg_1200_func.sdc,SYNTH_BLOCK_LIBS=$(G_BUCKET_LIB_SS) SYNTH_BLACKBOXES=hagg_bucket SYNTH_KEEP_HIERARCHY=hagg_sweep_gather,$(ECO3G)/synth)
 
 # The router found no access to the output of the AND2 of cluster 33, by the south edge, among
-# the held wires (run eco3g-02).
+# the held wires (run eco3g-03).
 ECO3G_EXCLUDED := spare_c33_and2_0
 $(ECO3G)/patch.tcl: $(ECO2)/final.odb scripts/eco3_map.py scripts/eco2_map.py
 	@mkdir -p $(ECO3G)/reports
@@ -776,7 +786,7 @@ $(ECO3G)/final.odb: $(ECO3G)/final.stamp
 $(eval $(call eco3_views_rule,hagg_eco3_1200,constraints/hagg_eco3_1200_func.sdc,constraints/hagg_eco3_1200_shift.sdc,$(ECO3G_LIB)))
 $(eval $(call gds_rule,hagg_eco3_1200,$(G_BUCKET_LEF) $(G_BUCKET)/final/hagg_bucket.gds,0.2,M7 M8 M9 V7 V8))
 $(ECO3G)/final/region.png: $(ECO3G)/final.odb $(ECO3G)/patch.tcl flow/lib/spare_picture.tcl $(G_BUCKET_LEF)
-	@$(call spare_picture,$(ECO3G)/final/hagg.def,$@,0.1,TAKEN_SPARES=$(ECO3G)/patch.tcl,$(G_BUCKET_LEF))
+	@$(call spare_picture,$(ECO3G)/final/hagg.def,$@,0.18,TAKEN_SPARES=$(ECO3G)/patch.tcl PICTURE_AREA="$(ECO3_PICTURE_AREA)",$(G_BUCKET_LEF))
 
 ECO3G_LATENCY := $(BUILD)/checks/insert_latency_eco3_1200.json
 $(BUILD)/checks/insert_latency_eco3_1200.stamp: $(TOP_RTL) $(ECO3G_RTL_PATCHES) $(wildcard macros/*.sv) scripts/insert_latency.py \
@@ -837,8 +847,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_1200 := $(BUILD)/handoff_1200
 RUN = $(notdir $(realpath $(BUILD)))
 # the recorded layout run of each level that the build makes again
-LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco3-02 (ECO 3 on eco1-09)
-LAYOUT_RUNS_1200 := hagg_bucket bucket1200-e, hagg eco3g-04 (ECO 3 on eco2-07, ECO 2 on top1200-15)
+LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco3-04 (ECO 3 on eco1-09)
+LAYOUT_RUNS_1200 := hagg_bucket bucket1200-e, hagg eco3g-07 (ECO 3 on eco2-07, ECO 2 on top1200-15)
 # $(1) level, $(2) its folder
 level_files = $(addprefix $(2)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \
   $(addprefix $(2)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib)
@@ -888,6 +898,12 @@ signoff_run = mkdir -p $(BUILD)/signoff; signoff run signoff/$(1).toml -j $(SIGN
 .PHONY: signoff signoff-bucket signoff-top signoff-eco1 signoff-bucket-1200 signoff-grade signoff-eco2 signoff-eco3 \
   signoff-eco3-1200
 signoff: signoff-top signoff-eco1 signoff-grade signoff-eco2 signoff-eco3 signoff-eco3-1200
+	@$(MAKE) --no-print-directory handoff
+
+# A release signs off the levels that it hands off, both partitions and ECO 3's tops, and builds
+# the tops that those start from without signing them off again.
+.PHONY: release
+release: signoff-bucket signoff-bucket-1200 signoff-eco3 signoff-eco3-1200
 	@$(MAKE) --no-print-directory handoff
 
 signoff-bucket: $(BUCKET)/final/hagg_bucket.gds $(BUCKET)/final/hagg_bucket.png abstract
@@ -1011,6 +1027,13 @@ tree-probe: $(G_TOP)/place.odb $(call views_of,hagg_bucket_1200) $(call views_of
 	@$(call layout_in,hagg_1200,flow/lib/clock.tcl,$(TREE_PROBE)/release_1_0,$(BUCKET)/abstract/hagg_bucket)
 	@$(call layout_in,hagg_1200,flow/lib/tree_probe.tcl,$(TREE_PROBE)/release_1_0,$(BUCKET)/abstract/hagg_bucket)
 	@for probe in spared release_1_0; do echo "$$probe partition views:"; cat $(TREE_PROBE)/$$probe/reports/tree_probe.txt; done
+
+# the delay from each reset pin to the ports that it closes, on ECO 3's tops (Plan, ECO 3)
+.PHONY: reset-delays
+reset-delays: $(ECO3)/final.odb $(ECO3G)/final.odb
+	@$(call layout,hagg_eco3,reset_delay)
+	@$(call layout,hagg_eco3_1200,reset_delay)
+	@for level in hagg_eco3 hagg_eco3_1200; do echo "$$level:"; cat $(BUILD)/$$level/reports/reset_delay.txt; done
 
 # make query-hagg_bucket SCRIPT=check.tcl
 query-%: FORCE
