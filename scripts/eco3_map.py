@@ -14,7 +14,7 @@ import re
 import sys
 
 from eco2_map import (LOW_METAL, Design, read_liberty, read_netlist, read_placement, read_wiring,
-                      register_net, variable_tables)
+                      register_net, scan_only, variable_tables)
 
 # new cells by kind, the smallest drive that the flow's dont-use list leaves
 MASTERS = {
@@ -347,7 +347,8 @@ def main():
 
     # The drop replaces the restart path: request_intact is held at 1 for its functional loads.
     # Its inverted output becomes a tie low, and the register stays on its chain.
-    intact_loads = [(name, pin) for name, pin in design.loads.get(intact[1], []) if pin != "SI"]
+    intact_loads = [(name, pin) for name, pin in design.loads.get(intact[1], [])
+                    if pin != "SI" and not scan_only(design, name)]
     intact_point = places[intact[0]]
     if args.spares:
         tie_net = min((net for net in ties if ties[net] in places),
@@ -377,7 +378,9 @@ def main():
         # the chain passes through the new flop just ahead of the acknowledge register
         connect(armed, "SI", instances[acknowledge[0]][1]["SI"])
         connect(acknowledge[0], "SI", armed_n)
-    request_loads = [(name, pin) for name, pin in design.loads.get(request_sync[1], []) if pin != "SI"]
+    # A buffer that reaches only scan inputs is a link of the chain and keeps the register's output.
+    request_loads = [(name, pin) for name, pin in design.loads.get(request_sync[1], [])
+                     if pin != "SI" and not scan_only(design, name)]
     armed_request_n = new_net("request_armed_n")
     gate("or2", [request_sync[1], armed_n], armed_request_n, csr_point, "request armed")
     for name, pin in request_loads:
