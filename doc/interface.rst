@@ -19,7 +19,7 @@ Clocks and resets
      - Datapath clock, 943 ps (1.06 GHz), or 833 ps (1.2 GHz) at the speed grade. Every port but the register port is timed on it.
    * - ``cfg_clk``
      - in
-     - Register port clock, 5.0 ns (200 MHz), asynchronous to ``core_clk``.
+     - Register port clock, 5.0 ns (200 MHz), asynchronous to ``core_clk``. It may be stopped between register transfers, and may start after the core has left reset.
    * - ``core_rst_n``
      - in
      - Asynchronous reset of the ``core_clk`` domain, active low.
@@ -38,14 +38,14 @@ Each reset is asserted asynchronously and released synchronously inside its own 
      - What it leaves
    * - ``core_rst_n``
      - 8 cycles of ``core_clk``
-     - Configuration (to its reset values), counters, the bucket tables (by a clear pass), every queue, FIFO, pipeline and partial in flight, the spill buffer, the core side of the register handshake
-     - The ``cfg_clk`` side of the register port
+     - Configuration (to its reset values), counters, the bucket tables (by a clear pass), every queue, FIFO, pipeline and partial in flight, the spill buffer, the core side of the register handshake, and the request and acknowledge of the ``cfg_clk`` side
+     - The address, data and read data held by the ``cfg_clk`` side
    * - ``cfg_rst_n``
      - 4 cycles of ``cfg_clk``
      - The ``cfg_clk`` side of the register handshake, ``reg_ack`` and ``reg_rdata``
      - Configuration, counters and all traffic
 
-A reset takes effect at the first rising edge of its clock after the pin falls, and the ports of its domain close there. A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished. ``out_valid`` is low while the core domain is in reset. ``reg_ack`` stays low while either domain is in reset, so the register port accepts no transfer until both domains run.
+A reset takes effect at the first rising edge of its clock after the pin falls. The ports of its domain close as soon as the pin falls, so that no transfer is made at that edge. ``in_ready`` and ``out_valid`` fall with ``core_rst_n`` and stay low while the core domain is in reset. ``reg_ack`` falls with either pin and stays low while either domain is in reset, so the register port accepts no transfer until both domains run. The delay from each pin to these ports is given in Integration, Resets, and at an edge that comes sooner after the fall than that delay and the port's budget the port may still be seen open. A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished.
 
 Tuple input
 -----------
@@ -69,7 +69,7 @@ Tuple input
      - in
      - Lane 1 tuple
 
-A beat is transferred on a rising edge of ``core_clk`` where ``in_valid[0]`` and ``in_ready`` are both high. It carries one tuple (``in_valid = 2'b01``) or two (``2'b11``). Lane 0 comes before lane 1. The source must hold a beat stable until it is transferred. ``in_ready`` does not depend on ``in_valid`` in the same cycle. ``in_ready`` is low while the core domain is in reset or clearing its tables, while ``CTRL.enable`` is 0, while a flush is in progress, and while the skid buffer ahead of the dispatch is full. The skid fills when a dispatch FIFO has no room for the tuples of the beat at its head. ``in_ready`` falls two cycles after ``CTRL.enable`` is cleared or a flush begins, and the engine takes no beat after that. A key may take any 64-bit value.
+A beat is transferred on a rising edge of ``core_clk`` where ``in_valid[0]`` and ``in_ready`` are both high. It carries one tuple (``in_valid = 2'b01``) or two (``2'b11``). Lane 0 comes before lane 1. The source must hold a beat stable until it is transferred. ``in_ready`` does not depend on ``in_valid`` in the same cycle. ``in_ready`` is low while the core domain is in reset or clearing its tables, while ``CTRL.enable`` is 0, while a flush is in progress, and while the skid buffer ahead of the dispatch is full. A beat that ``in_ready`` allowed in the cycle before counts toward the skid, whether or not it was taken. The skid fills when a dispatch FIFO has no room for the tuples of the beat at its head. At all other times ``in_ready`` is high, from at most four cycles after the last of these conditions has ended. ``in_ready`` falls three cycles after ``CTRL.enable`` is cleared or a flush begins, and the engine takes no beat after that. A key may take any 64-bit value.
 
 Hash
 ~~~~
@@ -174,11 +174,11 @@ A sweep empties one partition. Its entries go through the spill buffer to the ou
      - ``SWEEP_INTERVAL`` is not 0, and that many tuples have been accepted since the last interval sweep or since reset
      - The partition with the lowest heat among those with a nonzero fill
 
-Ties go to the lowest partition index. A partition with zero fill is never swept. After a sweep, no trigger is taken until the swept partition's fill, as seen at the top, has fallen to 0. The interval count runs from reset over every accepted tuple, whatever ``SWEEP_INTERVAL`` holds, saturates at its largest value, and restarts only when an interval sweep starts. Writing a nonzero ``SWEEP_INTERVAL`` at or below the count therefore triggers a sweep at the next decision. An interval that expires while a sweep runs, or while no partition has a nonzero fill, stays pending until it can be taken. A watermark or interval change takes effect at the next trigger decision and does not stop a running sweep.
+Ties go to the lowest partition index. A partition with zero fill is never swept. After a sweep, no trigger is taken until the swept partition's fill, as seen at the top, has fallen to 0. The interval count is 24 bits wide and saturates at 0xFFFFFF. It runs from reset over every accepted tuple, whatever ``SWEEP_INTERVAL`` holds, and restarts only when an interval sweep starts. Writing a nonzero ``SWEEP_INTERVAL`` at or below the count therefore triggers a sweep at the next decision. An interval that expires while a sweep runs, or while no partition has a nonzero fill, stays pending until it can be taken. A watermark or interval change takes effect at the next trigger decision and does not stop a running sweep.
 
 A sweep takes at least 512 cycles: 256 set reads, paced by the spill buffer's free space, and 256 cycles that clear the valid words.
 
-A flush empties the whole engine. ``in_ready`` falls within five cycles after the write reaches the core and stays low until the flush ends. Tuples accepted in those cycles are part of the flush. The flush waits for a running sweep to end and for every tuple already accepted to reach its table, then sweeps each partition with a nonzero fill, and ends when the spill buffer and every partial queue are empty and the last entry has been transferred at the output. ``STATUS.flush_busy`` is high from the write until that point. A flush written while one is busy is ignored. A flush does not end while ``out_ready`` is held low.
+A flush empties the whole engine. ``in_ready`` falls within five cycles after the write reaches the core and stays low until the flush ends. Tuples accepted in those cycles are part of the flush. The flush waits for a running sweep to end and for every tuple already accepted to reach its table, then sweeps each partition with a nonzero fill, and ends when its last sweep has finished, the spill buffer and every partial queue are empty and the last entry has been transferred at the output. ``STATUS.flush_busy`` is high from the write until that point. A flush written while one is busy is ignored, and the write still loads the other fields of ``CTRL``. A flush does not end while ``out_ready`` is held low.
 
 Register port
 -------------
@@ -206,9 +206,9 @@ Register port
      - Acknowledge
    * - ``reg_rdata[31:0]``
      - out
-     - Read data, valid while ``reg_ack`` is high after a read
+     - Read data, valid while ``reg_ack`` is high after a read. It changes only at the ``cfg_clk`` edge at which a read finishes, a read whose acknowledge a falling ``core_rst_n`` hides included, and reads 0 from ``cfg_rst_n`` until the next read finishes.
 
-All register port signals are timed on ``cfg_clk``. A transfer is a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. The host then lowers ``reg_req``, and the engine lowers ``reg_ack``. A new request may start only after ``reg_ack`` is low. A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A read returns the register as it was in one ``core_clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
+All register port signals are timed on ``cfg_clk``. A transfer is a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. The host then lowers ``reg_req``, and the engine lowers ``reg_ack``. A new request may start only after ``reg_ack`` is low. While both domains run and neither is in reset, ``reg_ack`` rises within six ``cfg_clk`` cycles of ``reg_req``. A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A read returns the register as it was in one ``core_clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -237,7 +237,7 @@ All register port signals are timed on ``cfg_clk``. A transfer is a four-phase h
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` ready: tables cleared after reset. ``[1]`` flush_busy. ``[2]`` sweep_active. ``[5:4]`` partition of the running or last sweep.
+     - ``[0]`` ready: tables cleared after reset. ``[1]`` flush_busy. ``[2]`` sweep_active: a sweep runs, from its start to the end of its clear pass. ``[5:4]`` partition of the running or last sweep.
    * - ``0x04``
      - ``TUPLES_IN``
      - RO
@@ -299,15 +299,15 @@ Configuration and counters exist once, in the ``core_clk`` domain, so the regist
    * - ``cfg_rst_n`` alone, between transfers
      - Configuration and counters unchanged
    * - ``cfg_rst_n`` during a write
-     - The write is applied whole or not at all, and the host repeats it
+     - The write is applied whole or not at all, and the host repeats it. The host may hold or drop ``reg_req`` during the reset, and a request still raised after the release is taken as a new transfer.
    * - ``cfg_rst_n`` during a read
-     - The read is lost, ``reg_ack`` falls, and the host repeats it
+     - The read is lost, ``reg_ack`` falls, and the host repeats it. The host may hold or drop ``reg_req`` during the reset, and a request still raised after the release is taken as a new transfer.
    * - ``core_rst_n`` alone, between transfers
      - Configuration returns to its reset values, counters to 0, and reads show them
    * - ``core_rst_n`` during a write
-     - The write completes after the core reset ends and is applied to the reset values. It may be applied twice. Every write is idempotent, since a second flush finds no filled partition.
+     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls, the write completes after the core reset ends and is applied to the reset values. It may also have been applied before the reset, which is harmless because every write is idempotent and a second flush finds no filled partition. A write whose acknowledge the host took before the pin fell is cleared by the reset with the rest of the configuration.
    * - ``core_rst_n`` during a read
-     - The read completes after the core reset ends, or returns the value taken before the reset. ``reg_rdata`` is never a mix of the two.
+     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls, the read completes after the core reset ends and returns a value taken after it. A read whose acknowledge the host took before the pin fell returns the value taken before the reset. ``reg_rdata`` is never a mix of the two.
 
 Sweeps, flushes and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,7 +324,7 @@ Sweeps, flushes and register writes
    * - ``WATERMARK`` or ``SWEEP_INTERVAL`` written during a sweep
      - The running sweep finishes; the new value applies to the next decision
    * - ``CTRL.enable`` cleared
-     - ``in_ready`` falls two ``core_clk`` cycles after the write takes effect. Accepted tuples are processed.
+     - ``in_ready`` falls three ``core_clk`` cycles after the write takes effect, before ``reg_ack`` rises. Accepted tuples are processed.
 
 Sweep hold
 ~~~~~~~~~~
