@@ -847,7 +847,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_1200 := $(BUILD)/handoff_1200
 RUN = $(notdir $(realpath $(BUILD)))
 # the recorded layout run of each level that the build makes again
-LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco3-04 (ECO 3 on eco1-09)
+LAYOUT_RUNS := hagg_bucket bucket-09, hagg eco3-05 (ECO 3 on eco1-09)
 LAYOUT_RUNS_1200 := hagg_bucket bucket1200-e, hagg eco3g-07 (ECO 3 on eco2-07, ECO 2 on top1200-15)
 # $(1) level, $(2) its folder
 level_files = $(addprefix $(2)/final/$(1),.gds .def .v .spef $(MODES:%=_%.sdc)) \

@@ -70,8 +70,13 @@ Each fault below was found by working a concrete case through the plan before de
    * - B
      - The reset synchronizer's output is asserted asynchronously and drives synchronous reset logic. Skew lets it reset the request flop of a register write while the address and data flops are not yet reset, and the write is corrupted.
      - serious
-     - The address and data holding flops have no reset, so a reset that clears the request flop cannot change what the core samples, and the core runs a request only on the rising edge of its synchronized request. Two plain flops after each synchronizer hold the release, so that every flop leaves reset on one timed edge. The assertion passes at once, so that the ports close in the first edge of a reset, and the register port does not acknowledge a request during which the core was reset. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
-     - ``+test=resets`` at the minimum lengths and from a random start, ``+test=reset_transfers`` in each cycle of a register transfer
+     - The address and data holding flops have no reset, so a reset that clears the request flop cannot change what the core samples, and the core runs a request only on the rising edge of its synchronized request. Two plain flops after each synchronizer hold the release, so that every flop leaves reset on one timed edge. The assertion passes at once, and ``in_ready``, ``out_valid`` and ``reg_ack`` are their flops ANDed with the synchronized resets, so that they fall with the pin and no transfer is made at the first edge of a reset. The register port drops its request while it sees the core in reset and takes ``reg_req`` again only after it. The core runs only a request that it has seen raised since its own reset, so a write that a core reset clears is not acknowledged and is applied again to the reset values. The minimum reset lengths include these stages (8 ``core_clk`` and 4 ``cfg_clk`` cycles, Plan, Minimum reset lengths).
+     - ``+test=resets`` at the minimum lengths and from a random start, ``+test=reset_transfers`` in each cycle of a register transfer, and on ECO 3's tops ``+test=reset_edges``, ``+test=late_cfg_clock`` and ``+test=late_cfg_reset`` (Plan, ECO 3)
+   * - B2
+     - At SS the fall of ``core_rst_n`` reaches ``in_ready`` and ``out_valid`` through the pin's buffers, the synchronizer's clear and the reset tree in up to 887 ps at 1.06 GHz and 698 ps at 1.2 GHz. With the port's output budget added that is more than a period, so a block beside the engine can still offer a beat or take an entry at the first edge after a fall, at an edge where the logic behind the port already takes the reset.
+     - moderate
+     - Not fixed. The window is set by the floorplan: the synchronizer sits in the strip with the partitions' reset tree, some 200 um from the ports. Integration, Resets gives the time by which the pin must lead the edge from which the chip counts the reset.
+     - Timed on ECO 3's tops with the synchronizer's clear followed (runs eco3-05 and eco3g-07). The bench has no delays and cannot show it.
    * - C
      - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.
      - serious

@@ -162,6 +162,8 @@ Resets
 
 Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain, so the chip can drive them from any source and assert them without a clock. The minimum lengths count edges of the domain's clock, which must therefore run while its reset is asserted. The two can be asserted in either order and overlap in any way. What each reset clears is listed in Interface, Clocks and resets.
 
+A falling pin closes the ports of its domain through its synchronizer and the reset tree, with no clock edge. At SS ``in_ready`` and ``out_valid`` are low within 887 ps of the fall of ``core_rst_n`` at 1.06 GHz and 698 ps at 1.2 GHz, and ``reg_ack`` within 404 ps and 460 ps of the fall of either pin (ECO 3's tops, runs eco3-05 and eco3g-07). With the port's output budget added, that is more than a ``core_clk`` period, so at SS a block that samples ``in_ready`` or ``out_valid`` is certain to see it low only at an edge that comes 1.35 ns (1.06 GHz) or 1.19 ns (1.2 GHz) or more after the fall, while the logic behind the port can take the reset at the first edge after it. A chip that must not offer or take a transfer at that edge asserts ``core_rst_n`` that long before the edge from which it counts the reset (Design review, B2).
+
 After ``core_rst_n`` is released the partitions clear their tables in 256 cycles, and ``in_ready`` stays low until they have finished. The register port takes no transfer until both domains are out of reset. In ``shift`` the pins act on the internal resets directly (Modes and test).
 
 Port timing
@@ -209,7 +211,7 @@ The port budgets are the delays outside the block in the constraints that sign-o
      - 2.0 ns
      - 2.0 ns
 
-The chains stay wired in ``func``, so their ends keep the budgets of the partition boundary and of the register port. The reset pins have no budget. Each is bounded to one ``core_clk`` period from the pin to its synchronizer and has no hold check. The minimum delays are 0 at every port, so hold is checked with the chip's data changing no earlier than the mean clock arrival at the port registers. Every port was timed with a ``BUFx4_ASAP7_75t_R`` driving it and a load of 10 fF, and every port that switches has a buffer at its pin.
+The chains stay wired in ``func``, so their ends keep the budgets of the partition boundary and of the register port. The reset pins have no budget. Each is bounded to one ``core_clk`` period from the pin to its synchronizer and has no hold check. In ECO 3's tops the core reset synchronizer's stages reach ``in_ready`` and ``out_valid`` through the reset tree and the port gates, and those paths are bounded to one ``core_clk`` period plus the port's output budget. They carry the release only at an edge where the port registers hold 0, and the clear of the stages, which the timer does not follow, through the same cells. The ``cfg_clk`` synchronizers reach ``reg_ack`` within the register port's own budget. The delays from the pins to these ports are given in Resets. The minimum delays are 0 at every port, so hold is checked with the chip's data changing no earlier than the mean clock arrival at the port registers. Every port was timed with a ``BUFx4_ASAP7_75t_R`` driving it and a load of 10 fF, and every port that switches has a buffer at its pin.
 
 .. list-table:: Clock insertion at the port registers, ``func``
    :header-rows: 1
@@ -266,7 +268,7 @@ At the ports of ``hagg``, the worst output setup slack in ``func`` was +154.4 ps
 Performance
 -----------
 
-A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, release 1.0). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-17). No latency from the input pins to the output pins is specified or measured.
+A tuple that is not stalled is written into its table 5 cycles after the partition's input register takes it, against the limit of 6 (``scripts/insert_latency.py``, release 1.0). The rule for stalled tuples is given in Plan, Partition pipeline, Insert latency. The testbench accepted 1,747 tuples per 1,000 cycles with uniform keys and 1,699 with a sweep every 8,192 tuples, against 1,600 and 1,400 (sign-off bench, top-17). Both figures are measured with keys drawn uniformly from the 64-bit range, two tuples offered in every cycle and ``out_ready`` held high. No latency from the input pins to the output pins is specified or measured.
 
 Registers
 ---------

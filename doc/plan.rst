@@ -123,7 +123,7 @@ Sweep, bypass and flush
 
 The triggers, victims and port-level rules are in Interface, Sweep and flush. The victim selector reads ``st_fill`` and ``st_heat`` of the four partitions and sends ``sw_start`` to the victim. The partition stops issue, lets its last write-back complete, and reads one set per cycle for as long as it holds ``sw_credit`` credits, one per spill buffer word reserved for it. From that point until ``sw_done`` its tuples leave the landing queue as bypass partials. Each set read drives ``sw_valid``, ``sw_mask`` and ``sw_data`` for one cycle. A partition that is not sweeping drives zeros, so the top merges the four buses with OR gates and registers the result once before the spill buffer. After the 256 reads, a second pass of 256 cycles writes zero valid words, because the valid macro cannot be read and written in one cycle. A sweep therefore takes at least 512 cycles. No trigger is taken again until the victim's ``st_fill``, as registered at the top, reads 0.
 
-A flush first drains the engine. From the cycle in which the write reaches the core, ``in_ready`` is held low. The flush waits for a running sweep to end, and then until ingress, hash, FIFOs, feed links, landing queues, pipelines and partial queues are empty, every feed credit has returned and every partition reports ``st_idle``. Only then are the fills tested, and each partition with a nonzero fill is swept in index order. ``STATUS.flush_busy`` clears when the spill buffer and every partial queue are empty and the last entry has been transferred at the output.
+A flush first drains the engine. From the third cycle after the write reaches the core, ``in_ready`` is held low. The flush waits for a running sweep to end, and then until ingress, hash, FIFOs, feed links, landing queues, pipelines and partial queues are empty, every feed credit has returned and every partition reports ``st_idle``. Only then are the fills tested, and each partition with a nonzero fill is swept in index order. ``STATUS.flush_busy`` clears when the last sweep has finished, the spill buffer and every partial queue are empty and the last entry has been transferred at the output.
 
 Memories
 --------
@@ -181,9 +181,11 @@ Resets
 
 Each domain has its own active-low asynchronous reset pin, ``core_rst_n`` and ``cfg_rst_n``. Each pin enters a ``hagg_reset_sync`` clocked in its domain. Two flops with an asynchronous clear assert the reset at once and release it after two edges. Two plain flops then hold the release for two more edges, so that the release reaches every flop of the domain on one timed edge. The synchronized reset is distributed as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is one net to the top's units and to the ``rst_n`` port of every partition, with no flop on any branch, so that the feed and every partition leave reset on the same edge and agree on the read-slot parity.
 
-Because the assertion passes at once, every flop of a domain takes the reset on the first edge after the pin falls, and no port takes a transfer in the cycles while the reset reaches the logic behind it. Skew on that assertion cannot corrupt a register write. The address and data holding flops of the register port have no reset, so a ``cfg_clk`` reset that clears the request flop leaves unchanged what the core may still sample. The core runs a request only on the rising edge of its synchronized request. The register port also sees the core reset through a third ``hagg_reset_sync``, clocked by ``cfg_clk`` and fed by ``core_rst_n``. It raises no acknowledge while the core is in reset, and a request during which the core was reset is not acknowledged: it is dropped when the core answers and taken again, so that the core applies it to the values after its reset.
+Because the assertion passes at once, every flop of a domain takes the reset on the first edge after the pin falls. A port flop would still offer a transfer at that edge, so each handshake output is its flop ANDed with the synchronized reset, which falls with the pin. ``in_ready`` (``hagg_ingress``) and ``out_valid`` (``hagg_output``) take the core reset, and ``reg_ack`` (``hagg_reg_port``) takes the ``cfg_clk`` reset and the core reset as the ``cfg_clk`` side sees it. In the RTL no beat, entry or acknowledge is therefore transferred at the first edge of a reset. The logic behind the ports keeps using the flops. In the layout the paths to these outputs are bounded in the constraints, and at SS the ports close within a period of the pin's fall, which is not always before the first edge after it (Integration, Resets; Design review, B2). The port gates, the request drop and the core side's arming below are ECO 3's (ECO 3). The levels built from the RTL without that patch (release 1.0's top and ECO 1's and ECO 2's) still offer a transfer at the first edge of a reset and can run the request flops' power-up state.
 
-A reset of the core domain alone clears the configuration to its reset values, the counters, every queue, FIFO, link, pipeline, credit count and slot parity, the spill buffer's valid mask and the sweep state. The key and accumulator words keep their contents, and after the release each partition clears its valid words in 256 cycles before it raises ``st_ready``. The core side of the register handshake returns to idle and takes a request still raised after the reset as a new one. The ``cfg_clk`` side is not touched.
+Skew on the assertion cannot corrupt a register write. The address and data holding flops of the register port have no reset, so a ``cfg_clk`` reset that clears the request flop leaves unchanged what the core may still sample. The register port sees the core reset through a third ``hagg_reset_sync``, clocked by ``cfg_clk`` and fed by ``core_rst_n`` (``core_alive``). While ``core_alive`` is low, the port drops its request and clears its acknowledge, and it takes ``reg_req`` again only once the core is out of reset. The core side runs a request only on the rising edge of its synchronized request, and only once it has seen that request low since its own reset. A flop (``armed``) is cleared by the core reset and set when the synchronized request is low, and both the execution and the acknowledge need it. A write that the core applies just before a core reset is therefore not acknowledged. The host keeps ``reg_req`` high, and the port takes the request again after the reset, so that the core applies it to the reset values. The core never runs the state in which the request flops power up, before ``cfg_rst_n`` has acted, so ``cfg_clk`` may start after the core has left reset.
+
+A reset of the core domain alone clears the configuration to its reset values, the counters, every queue, FIFO, link, pipeline, credit count and slot parity, the spill buffer's valid mask and the sweep state. The key and accumulator words keep their contents, and after the release each partition clears its valid words in 256 cycles before it raises ``st_ready``. The core side of the register handshake returns to idle and runs no request until it has seen the request low. On the ``cfg_clk`` side the request and acknowledge are cleared, and the address, data and read data flops keep their values.
 
 A reset of the ``cfg_clk`` domain alone clears the request flop, ``reg_ack`` and ``reg_rdata``. The address and data holding flops have no reset. The core domain and all traffic go on, and the core side sees the request fall and lowers its acknowledge. The outcome of each reset at the ports, including resets in the middle of a register transfer, is given in Interface, Register transfers and resets.
 
@@ -214,7 +216,7 @@ A reset pin must stay asserted until every flop that it clears has taken it and 
      - 8 cycles (7.5 ns)
      - 4 cycles (20 ns)
 
-The core side of the register port takes the request through a two-flop synchronizer without reset. Its two edges are added to the core reset, so that the core side leaves reset only after that synchronizer shows the request that the ``cfg_clk`` side holds, and takes it once and whole. Two more edges let the acknowledge, cleared by the reset, reach the core side's own view before the release. The ``cfg_clk`` side sees the core reset at once through its own synchronizer, and keeps it for four ``cfg_clk`` edges after the pin rises.
+The core side of the register port takes the request through a two-flop synchronizer without reset. Its two edges are added to the core reset, so that the core side leaves reset only after that synchronizer shows the request that the ``cfg_clk`` side holds, and arms only once it has seen that request low. Two more edges let the acknowledge, cleared by the reset, reach the core side's own view before the release. The ``cfg_clk`` side sees the core reset at once through its own synchronizer, and keeps it for four ``cfg_clk`` edges after the pin rises.
 
 The ``cfg_clk`` reset needs no handshake term. Its request flop is cleared on the first edge, the core side lowers the acknowledge within three ``core_clk`` cycles (2.8 ns, less than one ``cfg_clk`` period), and the acknowledge synchronizer has taken the low value during the four edges of the release, before the ``cfg_clk`` side leaves reset. Both resets may be asserted in any order and overlap in any way.
 
@@ -253,6 +255,10 @@ Apart from the reset synchronizers, every crossing is in the register port. The 
      - pin
      - ``core_clk``
      - ``hagg_reset_sync``
+   * - ``core_rst_n``
+     - pin
+     - ``cfg_clk``
+     - ``hagg_reset_sync`` (``core_alive``, the core reset as the register port sees it)
    * - ``cfg_rst_n``
      - pin
      - ``cfg_clk``
@@ -455,6 +461,10 @@ The self-checking top-level testbench is written from this specification and Int
      - Random traffic with sweeps, register traffic and output stalls together.
    * - ``+test=cases``
      - The files of ``tests/cases`` against their expected partials and totals.
+   * - ``+test=reset_edges``
+     - ECO 3's benches: a core reset with both ports busy at six points of a ``core_clk`` cycle, each reset while ``reg_ack`` is high, and a write acknowledged as ``core_rst_n`` falls, at spread offsets (Plan, ECO 3).
+   * - ``+test=late_cfg_clock``, ``+test=late_cfg_reset``
+     - ECO 3's benches: power-up from a random state with ``cfg_clk`` started, or ``cfg_rst_n`` asserted, only after the core has left reset, then every register and some traffic.
    * - ``+test=count_overflow``
      - One key in each partition past the 20-bit count, with values below 16 so that the sum cannot overflow first. It checks the overflow partial of each key and its restarted entry at the flush. Run by ``make overflow``, not by sign-off.
 
@@ -890,3 +900,73 @@ Spares and ties are dont_touch in the base. The edit clears that on each cell an
 The bench adds ``+test=sweep_hold``, one run of the sign-off bench, which checks every row of Interface, Sweep hold but one: no check looks at the cycle boundary where a trigger decided in the cycle before a write of 1 takes effect still starts its sweep, so that row rests on the RTL and the equivalence checks alone. The bench may have 12 runs, so the ECO's list leaves out the first of the two ``+test=resets`` runs (seed 7); the second (seed 8, random reset values) stays. The fault ``tests/faults/eco2_interval_unheld.patch`` lets the interval trigger through the hold and fails that test. Timing, IR drop, DRC and every other limit are the grade top's, and the own checks run on the ECO top as on the grade's. DRC is sampled, 168 of the top's 840 windows a draw, so the ECO top gets the default draw and seeds 2 to 7, and the record names which windows that hold a changed net were drawn.
 
 A reviewer who had no part in them read Spare cells and ECO 2 before the first ECO run, and its faults are rows S1 to S4 and X1 to X10 of Design review.
+
+ECO 3
+-----
+
+ECO 3 closes three faults at the reset crossings of both grades' hand-off tops (Resets). The ports of a domain now close when its reset pin falls, a write that a core reset clears is not acknowledged and is applied again after it, and the core runs only a request that it has seen raised since its own reset. The RTL and bench changes are patches in ``eco3/``, applied after ECO 1's at 1.06 GHz (``build/hagg_eco3/src``) and after ECO 2's at 1.2 GHz (``build/hagg_eco3_1200/src``). Each patched top is synthesized whole at its grade's period, and that netlist is the reference of the equivalence checks. The change is made on ECO 1's routed top with new cells, and on ECO 2's top with its spare cells. The partitions are unchanged.
+
+Change
+~~~~~~
+
+At the gates the mend is::
+
+   in_ready      = ready_q & core_reset_n                   (ahead of the port's buffer)
+   out_valid[i]  = valid_q[i] & core_reset_n                (ahead of each port's buffer)
+   reg_ack       = ack_q & cfg_reset_n & core_alive         (ahead of the port's buffer)
+   request'      = request'_old & core_alive
+   armed'        = core_reset_n & (armed | !request_sync)
+   request_sync  -> request_sync & armed                    (at every functional load)
+   request_intact = 1                                       (at its functional loads)
+
+The logic behind each port keeps the flop, so a port gate goes in ahead of the port's buffer alone and never at a net that also reaches that logic. The register port takes a request only while ``core_alive`` is high, so ``request'`` needs only the drop. A raised request therefore always has ``request_intact`` at 1, and the restart term that the flag fed is never true; the RTL removes both, and the netlist ties the flag's inverted output low at its two functional loads and keeps the flop on its scan chain. ``armed`` is a new flop of ``hagg_csr``. The execute term and the acknowledge both read the synchronized request ANDed with it, so every functional load of that register moves to the AND, whose scan link stays on the register.
+
+The script ``scripts/eco3_map.py`` finds the registers by name in the routed netlist and each synchronized reset by its function over its synchronizer's stages and the test reset gate. Every buffer and inverter behind the reset's root gives a copy of it or of its complement. Each gate takes the true copy driven nearest to it within 60 um, or else an inverter on the nearest inverted copy. The roots are never taken, since they drive the trunk to the partitions' ``rst_n`` pins, whose slack at 833 ps is a few ps (run eco3g-04). The netlists carry the core reset as the ``cfg_clk`` side sees it (``core_alive``) only inverted, so both tops invert it once for the register port.
+
+1.06 GHz
+~~~~~~~~
+
+On ECO 1's routed top the change is 14 new cells: three AND2 ahead of ``in_ready`` and ``out_valid``, a NAND2, two inverters and a NOR2 for ``reg_ack``, an AND2 for the request, a ``TIELOx1`` for ``request_intact``, and the ``armed`` scan flop with an OR2, an inverter, an OR2 and an AND2. Fill is removed, every start cell is locked, and each new cell is set at the mean of the pins that it connects to, where a start net counts by its driver alone, then legalized. The flop takes its clock from the leaf of ``u_csr.acknowledge`` and joins that register's chain just ahead of it, so chain 29 grows to 600 flops, and the ECO writes its own chain report. The route and the repair on extracted wires are ECO 1's (Routing), with the start wires held.
+
+1.2 GHz
+~~~~~~~
+
+On ECO 2's top the change takes 13 spares from six clusters (c02, c04, c12, c13, c15 and c31), 10 to 32 um from where each gate is needed, and a tie of cluster c13, and adds no cell. The gates of ``out_valid`` are AND2 spares 25 and 32 um from the port buffers, since the nearer clusters' AND2 are taken or shut in. The nets ahead of ``in_ready``'s and ``out_valid``'s buffers run on M6 and M7 and lose the buffer's pin, so they are routed again whole, and the ECO routes on every signal layer by ECO 2's method (Layers and routing, ECO 2), with every other net held. It changes M1 to M7 and V1 to V6, and the power grid from V7 up stays as ECO 2's top has it. With the route held to M2 to M4, the gates could go in only at nets that also reach the logic behind the ports, which the equivalence checks refused (run eco3g-02). The AND2 of cluster 33, by the south edge, has no router access among the held wires (run eco3g-03), so the script leaves it out.
+
+Constraints
+~~~~~~~~~~~
+
+A reset pin's fall reaches ``in_ready``, ``out_valid`` and ``reg_ack`` through the clear of its synchronizer's stages and the port gate, with no clock edge between. The timer does not follow a clear to its flop's output, so no bound from the pins matches these paths (run eco3-03). From the core reset synchronizer's stages to ``in_ready`` and ``out_valid`` the timed paths run through the same cells. They carry the release at an edge where the port flops hold 0 from the reset, so the ports do not change there. Two assertions of the RTL (``ready_closed_at_release``, ``valid_closed_at_release``) check that in every bench run, and both fire on a copy whose port flops reset to 1. Each path is therefore bounded to one period plus the port's output budget, which the bound counts in, rather than timed to the next edge with the budget (``constraints/hagg_eco3_func.sdc``, ``constraints/hagg_eco3_1200_func.sdc``). At SS the stages reach the ports in 608 to 645 ps at 1.06 GHz and 479 to 560 ps at 1.2 GHz. The ``cfg_clk`` synchronizers reach ``reg_ack`` within the register port's own budget of 3 ns, 2.6 ns to spare, and need no exception.
+
+The whole path from the pin, with the clear followed, takes up to 887 ps at 1.06 GHz and 698 ps at 1.2 GHz at SS (runs eco3-05 and eco3g-07). A receiver needs a port low by its output budget before the edge at which it samples it, so at SS a pin that falls less than that delay plus the budget before an edge, more than a period, may still find the port open there, while the logic behind it may already take the reset at that edge. The bench, without delays, cannot show it. The window is listed in Design review, B2, and Integration, Resets gives the time by which the pin must lead the edge.
+
+Frozen sets and targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hagg_eco3.toml`` freezes ECO 1's pins, pin order, outline and the placement of every start cell. ``signoff/hagg_eco3_1200.toml`` freezes ECO 2's base layers, pins, pin order and outline, and the layers V7, M8, V8 and M9. The targets were set from the size of the change before the first sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz
+     - 1.2 GHz
+     - Derivation
+   * - ``cells_added``
+     - at most 40
+     - 0
+     - 14 cells of the patch and up to 20 buffers of repair at 1.06 GHz; spares alone at 1.2 GHz
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - 0 (base layers)
+     - every start cell is locked
+   * - ``nets_rerouted``
+     - at most 100
+     - at most 60
+     - 14 new nets, about 14 that gain or lose a pin, the tie nets of the clusters taken at 1.2 GHz, and as many again for nets at router markers or over new cells
+
+The bench patch holds the bench's reset checks to Interface, Clocks and resets: ``in_ready`` and ``out_valid`` low at the first ``core_clk`` edge after ``core_rst_n`` falls, a beat taken there a failure, ``reg_ack`` low from the first ``cfg_clk`` edge after either pin falls, and a write whose acknowledge the host takes after ``core_rst_n`` fell applied after the reset. The host takes ``reg_ack`` at the rising edge, as the port is timed. ECO 1's and ECO 2's levels keep their own benches, which allow the faults that ECO 3 closes.
+
+The bench may have twelve runs, so a run may hold several tests, each from its own power-up. Each ECO 3 list leaves out the first ``+test=resets`` run (seed 7), as ECO 2's does, and runs ``late_cfg_reset`` ahead of ``stall_counters``, and ``late_cfg_clock`` ahead of ``reset_edges`` (and ``sweep_hold`` at 1.2 GHz). The two ``late_cfg`` runs start from the random states of Verilator seeds 11443 and 154, which make the unmended core run a write of ``CTRL`` that no host made. ``reset_edges`` checks beats and entries at the first edge of a core reset, ``reg_ack`` at the first edge of each reset, and a write acknowledged as ``core_rst_n`` falls. Every new test and restored check fails on the unmended RTL of both grades. One case has no failing test: a power-up state that makes the unmended core start a flush on empty tables (Verilator seed 2835) leaves no trace at the ports, since the flush ends within some 15 core cycles, before the host can read ``STATUS``. The faults ``tests/faults/eco3_ack_open.patch`` (reg_ack closed by the cfg reset alone) and ``tests/faults/eco3_power_up_armed.patch`` (the core out of reset armed) fail the bench.
+
+Sign-off's mutants at first left a survivor on both ECO 3 tops: the read data register's load enable inverted, so that ``reg_rdata`` follows the holding register between reads and still shows the right value while ``reg_ack`` is high. Interface, Register port now states when ``reg_rdata`` may change, and the host's monitor checks it in every cycle; the mutant put in by hand fails all twelve runs. The draw on ECO 3's grade top then caught 28 of 30 and 19 of 20 (the bars are 26 and 14). Its three survivors are two of those listed in Mutants (the clock of one dispatch FIFO entry inverted, the spill buffer's empty test stuck at 1) and ``accumulate_bypass`` of a partition's compare stage without its reset, which every reader ANDs with ``accumulate_valid``, which the reset clears, so no port can show it.

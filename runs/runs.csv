@@ -83,3 +83,17 @@ eco2-07,hagg_eco2,final,3.2,0,7.1,0,0,82735,7cd399b,on top1200-15: new pins of t
 eco2-07,hagg_eco2,signoff,32.1,0,6.4,0,0,82735,7cd399b,SIGNOFF PASS recorded (--record); cells_added 0; nets_rerouted 30 (at most 60); frozen V4-M9 base_layers pins pin_order outline held; mean core_clk arrival 352.2 ps; flat +35.2/+6.4 ps; every own check passed
 release-2.2-a,all,signoff,,,,,,82735,55e7f49,clean checkout: stopped by hand after 2 minutes; the commit (amended before landing) lacked ECO 2's recorded figures that the release's record check compares
 release-2.2-b,all,signoff,,,,,,82735,b516b61,clean checkout: hagg_bucket and hagg_bucket_1200 SIGNOFF PASS with --release; stopped unfinished after 2 h 5 min at the end of this work while the four tops were signing off
+eco3-01,hagg_eco3,final,12.7,0,4.9,0,0,82735,ef2fdfa,"ECO 3 on eco1-09 from the work tree before this commit: 14 new cells; 0 markers; sign-off's netlist reader stopped: new cell and new net both named eco3_armed"
+eco3-02,hagg_eco3,final,6.1,0,4.9,0,0,82735,ef2fdfa,"work tree: nets renamed eco3_net_*; reset copies by the nearest driver, roots left out; cells placed at the mean of every pin, out_valid[0] gate drawn to its reset's loads: out_valid[0] +6.1 ps (was +157.9 on eco1-09)"
+eco3-03,hagg_eco3,final,12.6,0,4.9,0,0,82735,2e3f8f1,"start nets count by their drivers in placement: out_valid[0] +78.0 ps; early sign-off: frozen equiv rtl slack crossings pass; exceptions fail (bounds from the reset pins match no path)"
+eco3-04,hagg_eco3,final,12.6,0,4.9,0,0,82735,c428b0d,"the same patch; constraints bound the core reset synchronizer's stages to in_ready and out_valid (608 to 645 ps at SS against 943); pin to in_ready 886.9 ps, out_valid 856.5, reg_ack 404.3 with the clear followed; sign-off PASS but the own scan shift check failed chain 29 (172 of 727 bits): a hold buffer on the request synchronizer's scan link was moved to the armed AND"
+eco3g-01,hagg_eco3_1200,eco,,,,,,82735,ef2fdfa,"ECO 3 on eco2-07 from the work tree, M2-M4 as ECO 2: edit stopped, ODB-0373 connecting request_intact's loads to the dont_touch tie net spare_c13_low_1"
+eco3g-02,hagg_eco3_1200,final,-402.1,-949.0,7.1,0,0,82735,ef2fdfa,"work tree: tie net released around its connections; M2-M4 forced the gates onto nets that also reach the logic behind in_ready and out_valid: equiv 307 registers differ; the clocked release to the ports missed by 402.1 ps under the constraints of that time"
+eco3g-03,hagg_eco3_1200,eco,,,,,,82735,ef2fdfa,"work tree: gates ahead of the port buffers alone, route on M2-M7: DRT-0073, no access point for spare_c33_and2_0/Y among the held wires"
+eco3g-04,hagg_eco3_1200,final,1.5,0,7.1,0,0,82735,ef2fdfa,"work tree: spare_c33_and2_0 left out; 0 markers; in_ready gate and armed reset on the root of the core reset tree: u_bucket3/rst_n +1.5 ps (+3.2 on eco2-07)"
+eco3g-05,hagg_eco3_1200,final,-6.1,-6.1,7.1,0,0,82735,ef2fdfa,"work tree: roots left out, nearest driver: every gate on one trunk net (INVx8, 115 fF): u_bucket3/rst_n -6.1 ps"
+eco3g-06,hagg_eco3_1200,final,3.2,0,7.1,0,0,82735,2e3f8f1,"leaf copies of either polarity with an inverter spare: worst +3.2 as eco2-07; early sign-off frozen equiv rtl slack crossings pass; under the stage bounds out_valid[0] -16.0 and out_valid[1] -27.6 ps (weak leaf and inverter spare)"
+eco3g-07,hagg_eco3_1200,final,3.2,0,7.1,0,0,82735,c428b0d,"copies through the whole tree, a true copy within 60 um: 13 spares, 0 cells added, 0 markers; stages to ports 479 to 560 ps at SS against 833; pin to in_ready 617.9 ps, out_valid 697.9, reg_ack 460.5; M1-M7 V1-V6 changed"
+eco3-05,hagg_eco3,final,12.6,0,4.9,0,0,82735,6b9ba6c,"buffers that reach only scan inputs stay on the request synchronizer's output: 48 connections; pins to in_ready 886.9 ps, out_valid 856.5, reg_ack 403.5"
+eco3-05,hagg_eco3,signoff,30.4,0,4.4,0,0,82735,2aec90c,"SIGNOFF PASS recorded (--record), with the bench's reg_rdata check; cells_added 14, moved 0, resized 0; nets_rerouted 40 (at most 100); frozen pins pin_order outline placement held; mutants 29 of 30 and 19 of 20 (survivors: a dispatch FIFO entry clock inverted, the spill empty test stuck at 1); own checks pass: scan shift 32 chains, flat +30.4/+4.4 ps, pin drop 1.37%, SLVT 2.5%"
+eco3g-07,hagg_eco3_1200,signoff,31.2,0,6.4,0,0,82735,c428b0d,"SIGNOFF PASS recorded (--record) with the bench before its reg_rdata check, whose mutants left survivor 22 (rdata enable inverted); design bench coverage mutants gatesim faults again at 2aec90c: PASS, mutants 28 of 30 and 19 of 20; cells_added 0, nets_rerouted 37 (at most 60); V7-M9 base_layers pins pin_order outline held; mean core_clk arrival 352.2 ps; flat +35.1/+6.4 ps; every own check passed"

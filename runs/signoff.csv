@@ -99,3 +99,37 @@ hagg_eco2,setup_slack_ns,0.032136
 hagg_eco2,synth_cells,23428
 hagg_eco2,timed_endpoints,39557
 hagg_eco2,wire_length_um,723450
+hagg_eco3,bench_sweep_tuples_per_kcycle,1699
+hagg_eco3,bench_uniform_tuples_per_kcycle,1747
+hagg_eco3,bench_workload_end_ns,13467
+hagg_eco3,bench_workload_start_ns,2151
+hagg_eco3,cell_area_um2,5855.61
+hagg_eco3,core_area_um2,26926.3
+hagg_eco3,die_area_um2,82735.1
+hagg_eco3,excepted_endpoints,482
+hagg_eco3,exceptions,15
+hagg_eco3,hold_slack_ns,0.004445
+hagg_eco3,max_delays_ns,11.719
+hagg_eco3,period_ns,0.943
+hagg_eco3,power_mw,339.221
+hagg_eco3,setup_slack_ns,0.030389
+hagg_eco3,synth_cells,23283
+hagg_eco3,timed_endpoints,39481
+hagg_eco3,wire_length_um,754898
+hagg_eco3_1200,bench_sweep_tuples_per_kcycle,1699
+hagg_eco3_1200,bench_uniform_tuples_per_kcycle,1747
+hagg_eco3_1200,bench_workload_end_ns,11896
+hagg_eco3_1200,bench_workload_start_ns,1900
+hagg_eco3_1200,cell_area_um2,6170.72
+hagg_eco3_1200,core_area_um2,26926.3
+hagg_eco3_1200,die_area_um2,82735.1
+hagg_eco3_1200,excepted_endpoints,482
+hagg_eco3_1200,exceptions,15
+hagg_eco3_1200,hold_slack_ns,0.006363
+hagg_eco3_1200,max_delays_ns,11.389
+hagg_eco3_1200,period_ns,0.833
+hagg_eco3_1200,power_mw,384.36
+hagg_eco3_1200,setup_slack_ns,0.031167
+hagg_eco3_1200,synth_cells,23300
+hagg_eco3_1200,timed_endpoints,39559
+hagg_eco3_1200,wire_length_um,723791
