@@ -142,7 +142,7 @@ In ``shift`` the tester holds ``scan_en`` and ``scan_mode`` high, drives the sca
      - no
      - top-17
 
-ASAP7's scan flop has only an inverted output, so a chain of an odd number of flops returns its data inverted. The chains are stitched by location after placement, so their lengths and order can change with every layout. The reset synchronizers' asynchronous flops are the only flops on no chain.
+ASAP7's scan flop has only an inverted output, so a chain of an odd number of flops returns its data inverted. The chains are stitched by location after placement, so their lengths and order can change with every layout. The hand-off tops differ from top-17: at 1.06 GHz ECO 1 put 32 flops each on chains 22 and 26 (631, inverting) and ECO 3 one on chain 29 (600, not inverting, eco3-05); at 1.2 GHz chains 16 to 28 hold 606 flops and chains 29 and 30 hold 605 (top1200-15, spare flops included), which ECO 2 and ECO 3 left as they were, and chain 31 holds 74 at both grades. Each top's own chain report is ``reports/scan_chains.rpt`` in its build folder. The reset synchronizers' asynchronous flops are the only flops on no chain.
 
 Resets
 ------

@@ -468,3 +468,29 @@ The 13 spares that ECO 2 took, and the draws of ECO 2's top that covered their w
         232.794     14.040 spare_c16_or2_1: window 23,1 covered by 2 of 3 draws
         257.526     14.040 spare_c35_or2_0: window 25,1 covered by 3 of 3 draws
         258.714     14.040 spare_c35_or2_1: window 26,1 covered by 1 of 3 draws
+
+DRC draws of ECO 3's tops
+-------------------------
+
+ECO 3's tops are the hand-off of both grades (runs eco3-05 and eco3g-07). Each has the default
+draw of its sign-off and seeds 2 and 3 (``signoff run CONFIG --only drc --seed N``), on the GDS
+that the clean run of release 2.2 made again byte for byte (f51bb49e and f6e32bc7). No draw found
+a judged marker. ``scripts/drc_coverage.py``, with the new cells or the taken spares as points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Draws
+     - Windows covered of 840
+     - Windows of the change
+   * - eco3-05 (1.06 GHz)
+     - default, seeds 2 and 3
+     - 259 (30.8%)
+     - all 8 windows that hold one of the 14 new cells, each by 1 to 3 draws
+   * - eco3g-07 (1.2 GHz)
+     - default, seeds 2 and 3
+     - 252 (30.0%)
+     - all 7 windows that hold one of the 13 taken spares, each by 1 to 3 draws
+
+Seeds up to 7 were not run for these tops in this work.

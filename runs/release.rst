@@ -1,17 +1,68 @@
-Release 2.2, not cut
-====================
+Release 2.2
+===========
 
-Release 2.2 would hand off the grade with its top's clock tree in SLVT (top1200-15, ECO 2 on it as
-eco2-07), both signed off with ``--record``. Two clean starts of ``make -j4 signoff RUN=release-2.2
-SIGNOFF_FLAGS=--release`` were made, neither to its end:
+Release 2.2 is commit 2c380c9. It hands off both grades with ECO 3 on the hand-off top, which
+closes the ports when a reset pin falls, applies again after a core reset a write that the reset
+cleared, and keeps the core from running the register port's power-up state (Plan, ECO 3). At
+1.06 GHz it is release 1.0's partition (bucket-09) and ECO 3 on ECO 1's top (eco3-05 on eco1-09),
+14 cells added. At 1.2 GHz it is the spared partition (bucket1200-e) and ECO 3 on ECO 2's top
+(eco3g-07 on eco2-07), whose base is the top with the SLVT clock tree (top1200-15): 13 spares
+taken, no cell added, M1 to M7 and V1 to V6 changed. The four configurations handed off give
+SIGNOFF PASS with ``--release``.
 
-* release-2.2-a, at a commit amended before it landed, was stopped by hand two minutes in, since
-  that commit did not yet hold ECO 2's recorded figures, against which ``record`` compares.
-* release-2.2-b, at b516b61, gave SIGNOFF PASS with ``--release`` for ``hagg_bucket`` (29 checks)
-  and ``hagg_bucket_1200`` (29), and was stopped after 2 h 5 min while the four tops' sign-offs
-  were past their gate-level simulation, at the end of this work. Nothing of it failed.
+How it was run
+--------------
 
-Release 2.1 below stays the current release.
+Commit 2c380c9 was cloned into a new folder with an empty build folder, and ``make -j4 release
+RUN=release-2.2 SIGNOFF_FLAGS=--release`` ran there, with four threads for each layout step and
+each sign-off run (49 min 9 s). It rebuilt every level from the RTL and the patches, signed off
+``hagg_bucket``, ``hagg_bucket_1200``, ``hagg_eco3`` and ``hagg_eco3_1200`` with ``--release``, ran
+every own check on each and wrote the hand-off of both grades, whose manifests name the commit
+with a clean tree. Release 1.0's top, ECO 1's top, the grade's top and ECO 2's top were built as
+the starts of ECO 3 and not signed off again; release 2.1 and the recorded runs signed them off.
+Every GDS came out equal, byte for byte, to that of the run whose figures were recorded::
+
+   hagg_bucket       bdf7c358  (bucket-09)
+   hagg              cb196c5c  (top-17)
+   hagg_eco1         dfbb3462  (eco1-09)
+   hagg_eco3         f51bb49e  (eco3-05)
+   hagg_bucket_1200  33e7a858  (bucket1200-e)
+   hagg_1200         b94c9427  (top1200-15)
+   hagg_eco2         7e80a578  (eco2-07)
+   hagg_eco3_1200    f6e32bc7  (eco3g-07)
+
+so the DRC draws made on the working build hold for the release. Two earlier starts of a release
+2.2, before ECO 3, were stopped unfinished (release-2.2-a and -b in ``runs.csv``). Every own check
+passed: scan
+shift (32 chains at each top), X check, flat timing, pin drop, floorplan, SLVT share, spare report
+of the spared partition, insert latency and the count overflow run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Mutants, all and control
+   * - ``hagg_bucket``
+     - SIGNOFF PASS, 29 checks
+     - +207.7 ps, +4.7 ps
+     - 29 of 30, 17 of 20
+   * - ``hagg_eco3``
+     - SIGNOFF PASS, 32 checks
+     - +30.4 ps, +4.4 ps
+     - 29 of 30, 19 of 20
+   * - ``hagg_bucket_1200``
+     - SIGNOFF PASS, 29 checks
+     - +76.6 ps, +6.9 ps
+     - 29 of 30, 17 of 20
+   * - ``hagg_eco3_1200``
+     - SIGNOFF PASS, 32 checks
+     - +31.2 ps, +6.4 ps
+     - 28 of 30, 19 of 20
+
+Open at this release: the DRC coverage of the tops against 95% (``signoff/pending``), and the
+window of Design review, B2, at SS.
 
 Release 2.1
 ===========

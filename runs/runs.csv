@@ -97,3 +97,4 @@ eco3g-07,hagg_eco3_1200,final,3.2,0,7.1,0,0,82735,c428b0d,"copies through the wh
 eco3-05,hagg_eco3,final,12.6,0,4.9,0,0,82735,6b9ba6c,"buffers that reach only scan inputs stay on the request synchronizer's output: 48 connections; pins to in_ready 886.9 ps, out_valid 856.5, reg_ack 403.5"
 eco3-05,hagg_eco3,signoff,30.4,0,4.4,0,0,82735,2aec90c,"SIGNOFF PASS recorded (--record), with the bench's reg_rdata check; cells_added 14, moved 0, resized 0; nets_rerouted 40 (at most 100); frozen pins pin_order outline placement held; mutants 29 of 30 and 19 of 20 (survivors: a dispatch FIFO entry clock inverted, the spill empty test stuck at 1); own checks pass: scan shift 32 chains, flat +30.4/+4.4 ps, pin drop 1.37%, SLVT 2.5%"
 eco3g-07,hagg_eco3_1200,signoff,31.2,0,6.4,0,0,82735,c428b0d,"SIGNOFF PASS recorded (--record) with the bench before its reg_rdata check, whose mutants left survivor 22 (rdata enable inverted); design bench coverage mutants gatesim faults again at 2aec90c: PASS, mutants 28 of 30 and 19 of 20; cells_added 0, nets_rerouted 37 (at most 60); V7-M9 base_layers pins pin_order outline held; mean core_clk arrival 352.2 ps; flat +35.1/+6.4 ps; every own check passed"
+release-2.2-c,all,signoff,,,,,,82735,2c380c9,"clean checkout, make -j4 release RUN=release-2.2 SIGNOFF_FLAGS=--release: hagg_bucket, hagg_bucket_1200, hagg_eco3 and hagg_eco3_1200 SIGNOFF PASS with --release; every own check passed; every GDS equal to the recorded runs; 49 min 9 s"
