@@ -75,7 +75,7 @@ Each fault below was found by working a concrete case through the plan before de
    * - B2
      - At SS the fall of ``core_rst_n`` reaches ``in_ready`` and ``out_valid`` through the pin's buffers, the synchronizer's clear and the reset tree in up to 887 ps at 1.06 GHz and 698 ps at 1.2 GHz. With the port's output budget added that is more than a period, so a block beside the engine can still offer a beat or take an entry at the first edge after a fall, at an edge where the logic behind the port already takes the reset.
      - moderate
-     - Not fixed. The window is set by the floorplan: the synchronizer sits in the strip with the partitions' reset tree, some 200 um from the ports. Integration, Resets gives the time by which the pin must lead the edge from which the chip counts the reset.
+     - Not fixed. The window is set by the floorplan: the synchronizer sits in the strip with the partitions' reset tree, some 200 um from the ports. Interface, Clocks and resets says what a transfer made at such an edge does, and Integration, Resets that a chip which must make none stops offering and taking transfers when it asserts ``core_rst_n``.
      - Timed on ECO 3's tops with the synchronizer's clear followed (runs eco3-05 and eco3g-07). The bench has no delays and cannot show it.
    * - C
      - After a stall the landing queue stays occupied while the feed goes on at the paced rate, so every later tuple waits about 6 cycles more and exceeds the 6-cycle insert latency.

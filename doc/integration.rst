@@ -162,7 +162,7 @@ Resets
 
 Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain, so the chip can drive them from any source and assert them without a clock. The minimum lengths count edges of the domain's clock, which must therefore run while its reset is asserted. The two can be asserted in either order and overlap in any way. What each reset clears is listed in Interface, Clocks and resets.
 
-A falling pin closes the ports of its domain through its synchronizer and the reset tree, with no clock edge. At SS ``in_ready`` and ``out_valid`` are low within 887 ps of the fall of ``core_rst_n`` at 1.06 GHz and 698 ps at 1.2 GHz, and ``reg_ack`` within 404 ps and 460 ps of the fall of either pin (ECO 3's tops, runs eco3-05 and eco3g-07). With the port's output budget added, that is more than a ``core_clk`` period, so at SS a block that samples ``in_ready`` or ``out_valid`` is certain to see it low only at an edge that comes 1.35 ns (1.06 GHz) or 1.19 ns (1.2 GHz) or more after the fall, while the logic behind the port can take the reset at the first edge after it. A chip that must not offer or take a transfer at that edge asserts ``core_rst_n`` that long before the edge from which it counts the reset (Design review, B2).
+A falling pin closes the ports of its domain through its synchronizer and the reset tree, with no clock edge. At SS ``in_ready`` and ``out_valid`` are low within 887 ps of the fall of ``core_rst_n`` at 1.06 GHz and 698 ps at 1.2 GHz, and ``reg_ack`` within 404 ps and 460 ps of the fall of either pin (ECO 3's tops, runs eco3-05 and eco3g-07). With the port's output budget added, that is more than a ``core_clk`` period, so at SS a block that samples ``in_ready`` or ``out_valid`` is certain to see it low only at an edge that comes 1.35 ns (1.06 GHz) or 1.19 ns (1.2 GHz) or more after the fall, while the logic behind the port can take the reset at the first edge after it. With its budget of 2.0 ns, a host is certain to see ``reg_ack`` low only at a ``cfg_clk`` edge 2.40 ns (1.06 GHz) or 2.46 ns (1.2 GHz) or more after the fall. A transfer made at an edge where a port may still be seen open counts as made before the reset (Interface, Clocks and resets). A chip that must make no transfer at such an edge stops offering and taking transfers when it asserts ``core_rst_n`` (Design review, B2).
 
 After ``core_rst_n`` is released the partitions clear their tables in 256 cycles, and ``in_ready`` stays low until they have finished. The register port takes no transfer until both domains are out of reset. In ``shift`` the pins act on the internal resets directly (Modes and test).
 

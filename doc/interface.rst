@@ -45,7 +45,7 @@ Each reset is asserted asynchronously and released synchronously inside its own 
      - The ``cfg_clk`` side of the register handshake, ``reg_ack`` and ``reg_rdata``
      - Configuration, counters and all traffic
 
-A reset takes effect at the first rising edge of its clock after the pin falls. The ports of its domain close as soon as the pin falls, so that no transfer is made at that edge. ``in_ready`` and ``out_valid`` fall with ``core_rst_n`` and stay low while the core domain is in reset. ``reg_ack`` falls with either pin and stays low while either domain is in reset, so the register port accepts no transfer until both domains run. The delay from each pin to these ports is given in Integration, Resets, and at an edge that comes sooner after the fall than that delay and the port's budget the port may still be seen open. A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished.
+A reset takes effect at the first rising edge of its clock after the pin falls. The ports of its domain close as soon as the pin falls, so that no transfer is made at that edge unless it comes within the time given below. ``in_ready`` and ``out_valid`` fall with ``core_rst_n`` and stay low while the core domain is in reset. ``reg_ack`` falls with either pin and stays low while either domain is in reset, so the register port accepts no transfer until both domains run. The delay from each pin to these ports is given in Integration, Resets, and at an edge that comes sooner after the fall than that delay and the port's budget the port may still be seen open. A transfer made at such an edge counts as made before the reset: a beat is discarded with those in flight, an entry is not offered again, and a register transfer has completed. A reset shorter than its minimum length has no defined effect. After ``core_rst_n`` is released, the partitions clear their valid words in 256 cycles, and ``in_ready`` stays low until that pass has finished.
 
 Tuple input
 -----------
@@ -208,7 +208,7 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high after a read. It changes only at the ``cfg_clk`` edge at which a read finishes, a read whose acknowledge a falling ``core_rst_n`` hides included, and reads 0 from ``cfg_rst_n`` until the next read finishes.
 
-All register port signals are timed on ``cfg_clk``. A transfer is a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. The host then lowers ``reg_req``, and the engine lowers ``reg_ack``. A new request may start only after ``reg_ack`` is low. While both domains run and neither is in reset, ``reg_ack`` rises within six ``cfg_clk`` cycles of ``reg_req``. A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A read returns the register as it was in one ``core_clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
+All register port signals are timed on ``cfg_clk``. A transfer is a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. The host then lowers ``reg_req``, and the engine lowers ``reg_ack``. A new request may start only after ``reg_ack`` is low. While both clocks run and neither reset pin is low, ``reg_ack`` rises within six ``cfg_clk`` cycles of ``reg_req``, or of the fourth ``cfg_clk`` edge after the later reset pin rose, whichever comes later. A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A read returns the register as it was in one ``core_clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -305,9 +305,9 @@ Configuration and counters exist once, in the ``core_clk`` domain, so the regist
    * - ``core_rst_n`` alone, between transfers
      - Configuration returns to its reset values, counters to 0, and reads show them
    * - ``core_rst_n`` during a write
-     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls, the write completes after the core reset ends and is applied to the reset values. It may also have been applied before the reset, which is harmless because every write is idempotent and a second flush finds no filled partition. A write whose acknowledge the host took before the pin fell is cleared by the reset with the rest of the configuration.
+     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls or at an edge where ``reg_ack`` may still be seen open (Clocks and resets), the write completes after the core reset ends and is applied to the reset values. It may also have been applied before the reset, which is harmless because every write is idempotent and a second flush finds no filled partition. A write whose acknowledge the host took before the pin fell or at an edge where ``reg_ack`` may still be seen open (Clocks and resets) is cleared by the reset with the rest of the configuration.
    * - ``core_rst_n`` during a read
-     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls, the read completes after the core reset ends and returns a value taken after it. A read whose acknowledge the host took before the pin fell returns the value taken before the reset. ``reg_rdata`` is never a mix of the two.
+     - Unless the host has taken ``reg_ack`` at a ``cfg_clk`` edge before the pin falls or at an edge where ``reg_ack`` may still be seen open (Clocks and resets), the read completes after the core reset ends and returns a value taken after it. A read whose acknowledge the host took before the pin fell or at an edge where ``reg_ack`` may still be seen open (Clocks and resets) returns the value taken before the reset. ``reg_rdata`` is never a mix of the two.
 
 Sweeps, flushes and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

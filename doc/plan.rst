@@ -938,7 +938,7 @@ Constraints
 
 A reset pin's fall reaches ``in_ready``, ``out_valid`` and ``reg_ack`` through the clear of its synchronizer's stages and the port gate, with no clock edge between. The timer does not follow a clear to its flop's output, so no bound from the pins matches these paths (run eco3-03). From the core reset synchronizer's stages to ``in_ready`` and ``out_valid`` the timed paths run through the same cells. They carry the release at an edge where the port flops hold 0 from the reset, so the ports do not change there. Two assertions of the RTL (``ready_closed_at_release``, ``valid_closed_at_release``) check that in every bench run, and both fire on a copy whose port flops reset to 1. Each path is therefore bounded to one period plus the port's output budget, which the bound counts in, rather than timed to the next edge with the budget (``constraints/hagg_eco3_func.sdc``, ``constraints/hagg_eco3_1200_func.sdc``). At SS the stages reach the ports in 608 to 645 ps at 1.06 GHz and 479 to 560 ps at 1.2 GHz. The ``cfg_clk`` synchronizers reach ``reg_ack`` within the register port's own budget of 3 ns, 2.6 ns to spare, and need no exception.
 
-The whole path from the pin, with the clear followed, takes up to 887 ps at 1.06 GHz and 698 ps at 1.2 GHz at SS (runs eco3-05 and eco3g-07). A receiver needs a port low by its output budget before the edge at which it samples it, so at SS a pin that falls less than that delay plus the budget before an edge, more than a period, may still find the port open there, while the logic behind it may already take the reset at that edge. The bench, without delays, cannot show it. The window is listed in Design review, B2, and Integration, Resets gives the time by which the pin must lead the edge.
+The whole path from the pin, with the clear followed, takes up to 887 ps at 1.06 GHz and 698 ps at 1.2 GHz at SS (runs eco3-05 and eco3g-07). A receiver needs a port low by its output budget before the edge at which it samples it, so at SS a pin that falls less than that delay plus the budget before an edge, more than a period, may still find the port open there, while the logic behind it may already take the reset at that edge. The bench, without delays, cannot show it. The window is listed in Design review, B2. Interface, Clocks and resets says what a transfer made at such an edge does, and Integration, Resets that a chip which must make none stops offering and taking transfers when it asserts ``core_rst_n``.
 
 Frozen sets and targets
 ~~~~~~~~~~~~~~~~~~~~~~~
